@@ -487,8 +487,11 @@ module dbc_link_tx (
   end
 
   // TIMERS
+  // The PENDING_HP timer also runs while the advertisement's LGOOD is
+  // awaited, when the send pointer is held at the acknowledge pointer, so
+  // that a lost LGOOD ends in Recovery.
   always_ff @(posedge pclk) begin
-    if (!pclk_rst_n || !link_u0 || send_pointer == ack_pointer || got_lgood) begin
+    if (!pclk_rst_n || !link_u0 || send_pointer == ack_pointer && !await_advert || got_lgood) begin
       pending_ticks <= 3'd0;
     end else if (tick && pending_ticks != PENDING_HP_TICKS) begin
       pending_ticks <= pending_ticks + 3'd1;

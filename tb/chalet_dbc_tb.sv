@@ -579,14 +579,14 @@ module chalet_dbc_tb;
   endtask
 
   // Trains at the short tick, then lengthens it before any packet flows.
-  task automatic link_up();
+  task automatic link_up(int grant = 4);
     host.wait_u0(40000);
     apb_write(LINK_TICK, TRACE_LINK_TICK);
     apply();
     host.link_tick = TRACE_LINK_TICK;
     host.enumerate(BENCH_VENDOR, BENCH_PRODUCT);
     wait_status(32'h108, 32'h108, 400, "LINK_U0 and CONFIGURED");
-    host.in_grant = 4;
+    host.in_grant = grant;
   endtask
 
   task automatic start(logic [31:0] control = CAPTURE_ENABLE | LINK_ENABLE | TRIGGER_ENABLE,
@@ -638,6 +638,29 @@ module chalet_dbc_tb;
     for (int l = 0; l < LANES; l++)
       count += decoder.lanes[l].decoded;
     return count;
+  endfunction
+
+  // Every lane opens a segment in the packet. Frames that the lane held in
+  // flight at the reset, eight at most, may come before its restart frame.
+  function automatic void check_restart_frames(usb_host_pkg::usb_packet packet, string what);
+    int earlier [LANES];
+    bit opened [LANES];
+    for (int f = 0; f + 16 <= packet.data.size(); f += 16)
+      for (int l = 0; l < LANES; l++)
+        if (packet.data[f][7:1] == decoder.lane_id[l] && !opened[l]) begin
+          if (packet.data[f + 1][7])
+            opened[l] = 1;
+          else
+            earlier[l]++;
+        end
+    $display("%s: %0d, %0d, %0d and %0d frames before the restart frames", what, earlier[0], earlier[1], earlier[2],
+             earlier[3]);
+    for (int l = 0; l < LANES; l++) begin
+      if (!opened[l])
+        error($sformatf("%s: lane %0d opens no segment", what, l));
+      else if (earlier[l] > 8)
+        error($sformatf("%s: %0d frames of lane %0d before its restart frame", what, earlier[l], l));
+    end
   endfunction
 
   // RUNS
@@ -907,6 +930,7 @@ module chalet_dbc_tb;
     int requests [LANES];
     longint flush_cycle;
     int missing;
+    longint pulse_cycles [$];
     watchdog_us = 150.0;
     start();
     traffic(1, 10);
@@ -956,6 +980,26 @@ module chalet_dbc_tb;
       error($sformatf("%0d beats not delivered by the timed flush", missing));
     else
       $display("timed flush delivered every beat %0d tclk cycles after the last one", tclk_cycle - flush_cycle);
+
+    // Each timed flush opens a segment on every lane, so syncreq marks the interval.
+    apb_write(FLUSH_INTERVAL, 2);
+    apply();
+    for (int i = 0; i < 5 * 2048 && pulse_cycles.size() < 4; i++) begin
+      @(posedge tclk);
+      if (syncreq[0]) begin
+        pulse_cycles.push_back(tclk_cycle);
+        if (!syncreq[1] || !syncreq[2] || !syncreq[3])
+          error("a timed flush opens a segment on lane 0 only");
+      end
+    end
+    if (pulse_cycles.size() < 4)
+      error($sformatf("%0d timed flushes in %0d cycles at FLUSH_INTERVAL 2", pulse_cycles.size(), 5 * 2048));
+    else
+      for (int i = 2; i < 4; i++)
+        if (pulse_cycles[i] - pulse_cycles[i - 1] != 2048)
+          error($sformatf("timed flushes %0d cycles apart at FLUSH_INTERVAL 2, expected 2048",
+                          pulse_cycles[i] - pulse_cycles[i - 1]));
+    $display("timed flushes at FLUSH_INTERVAL 2: %p", pulse_cycles);
     apb_write(FLUSH_INTERVAL, 0);
     apply();
     drain();
@@ -1002,11 +1046,22 @@ module chalet_dbc_tb;
   endtask
 
   // RESET OF ONE DOMAIN
+  // Host pclk cycles from the last word of an IN grant on pipe_rx to the
+  // endpoint taking its slot, found by simulation with the link idle.
+  localparam int GRANT_TO_TAKE = 5;
+
   // The tclk shadows keep CAPTURE_ENABLE, so capture resumes as the reset
   // ends and the first beat accepted after it must decode.
   task automatic run_reset_tclk();
     int wait_cycles;
     logic [31:0] status;
+    longint handed_cycle;
+    longint release_cycle;
+    int lost [LANES];
+    int skipped [LANES];
+    int packets;
+    int grant_cycle;
+    int missing;
     watchdog_us = 250.0;
     start();
     traffic(1, 60);
@@ -1048,12 +1103,92 @@ module chalet_dbc_tb;
     for (int l = 0; l < LANES; l++)
       if (decoder.lanes[l].loss_mode)
         error($sformatf("lane %0d never decodes again after the tclk reset", l));
+
+    // two short slots handed over and a third partly written, all held back by the host
+    host.in_grant = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      traffic(1, 4);
+      tclk_cycles(300);
+      traffic_stop();
+      handed_cycle = tclk_cycle;
+      command(FLUSH);
+      tclk_cycles(300);
+    end
+    traffic(1, 3);
+    tclk_cycles(300);
+    traffic_stop();
+    for (int l = 0; l < LANES; l++) begin
+      lost[l] = 0;
+      foreach (decoder.lanes[l].expected[i])
+        if (decoder.lanes[l].expected[i].cycle > handed_cycle)
+          lost[l]++;
+    end
+
+    // tclk reset from just before the grant's slot is taken until just after
+    packets = host.in_packets;
+    grant_cycle = host.in_grant_cycle;
+    host.in_grant = 4;
+    for (int i = 0; i < 2000 && host.in_grant_cycle == grant_cycle; i++)
+      pclk_cycles(1);
+    if (host.in_grant_cycle == grant_cycle)
+      error("the host never grants the held slots");
+    grant_cycle = host.in_grant_cycle;
+    do
+      @(negedge pclk);
+    while (host.cycle < grant_cycle + GRANT_TO_TAKE - 2);
+    #(0.25 * PCLK_PERIOD);
+    tclk_reset_n = 0;
+    $display("tclk_reset_n falls %0.1f pclk cycles after the grant, IN packet %0d", GRANT_TO_TAKE - 1.25,
+             host.in_packets);
+    tclk_cycles(10);
+    #(0.3 * tclk_period);
+    tclk_reset_n = 1;
+    release_cycle = tclk_cycle;
+
+    // the handed-over slots arrive whole and in order before any new trace
+    for (int i = 0; i < 300; i++) begin
+      missing = 0;
+      for (int l = 0; l < LANES; l++)
+        missing += decoder.lanes[l].missing_before(handed_cycle);
+      if (missing == 0)
+        break;
+      pclk_cycles(20);
+    end
+    $display("%0d IN packets after the grant, %0d beats of the handed-over slots missing", host.in_packets - packets,
+             missing);
+    if (missing > 0)
+      error($sformatf("%0d beats of the slots handed over before the tclk reset never arrive", missing));
+
+    // the partly written slot is written again from its start
+    decoder.desync(NEVER);
+    for (int l = 0; l < LANES; l++) begin
+      decoder.lanes[l].boundary = release_cycle + 1;
+      skipped[l] = decoder.lanes[l].skipped_beats;
+    end
+    traffic(1, 30);
+    tclk_cycles(1500);
+    traffic_stop();
+    drain();
+    report_lanes();
+    final_checks();
+    for (int l = 0; l < LANES; l++) begin
+      if (decoder.lanes[l].skipped_beats - skipped[l] != lost[l])
+        error($sformatf("lane %0d: %0d beats lost at the tclk reset, %0d accepted after the last handover",
+                        l, decoder.lanes[l].skipped_beats - skipped[l], lost[l]));
+      if (decoder.lanes[l].loss_mode)
+        error($sformatf("lane %0d never decodes again after the second tclk reset", l));
+    end
   endtask
 
   task automatic run_reset_pclk();
     byte data [$];
     int response;
     logic [63:0] expected [$];
+    logic [31:0] occupancy;
+    int erdys;
+    int nrdys;
+    int logged;
+    int grant_cycle;
     watchdog_us = 300.0;
     start();
     traffic(1, 20);
@@ -1079,6 +1214,13 @@ module chalet_dbc_tb;
     #(0.3 * PCLK_PERIOD);
     pclk_reset_n = 0;
     decoder.desync(NEVER);
+
+    // The synchronizer clears at once, so the PIPE shows reset before the next pclk edge.
+    #(0.1 * PCLK_PERIOD);
+    if (pipe_tx_data_valid !== 0 || pipe_tx_start_block !== 0 || pipe_tx_detect_rx !== 0 || pipe_tx_elec_idle !== 1
+        || pipe_power_down !== 3)
+      error($sformatf("PIPE not in reset within the first pclk cycle: data_valid %b start %b detect %b idle %b P%0d",
+                      pipe_tx_data_valid, pipe_tx_start_block, pipe_tx_detect_rx, pipe_tx_elec_idle, pipe_power_down));
     pclk_cycles(6 + $urandom_range(6));
     #(0.3 * PCLK_PERIOD);
     pclk_reset_n = 1;
@@ -1098,7 +1240,41 @@ module chalet_dbc_tb;
     apb_write(LINK_TICK, TRAINING_LINK_TICK);
     apply();
     host.link_tick = TRAINING_LINK_TICK;
-    link_up();
+    erdys = host.in_erdys;
+    nrdys = host.in_nrdys;
+    logged = host.in_log.size();
+    host.in_grant = 0;
+    link_up(0);
+
+    // slots full before the host's first ACK
+    for (int i = 0; i < 400; i++) begin
+      apb_read(OCCUPANCY, occupancy);
+      if (occupancy >= 32)
+        break;
+    end
+    if (occupancy < 32)
+      error($sformatf("OCCUPANCY %0d: the slots do not fill before the first ACK", occupancy));
+    pclk_cycles(1000);
+    if (host.in_erdys != erdys || host.in_nrdys != nrdys || host.in_log.size() != logged)
+      error($sformatf("bulk IN sent %0d ERDY, %0d NRDY and %0d DPs before the host's first ACK",
+                      host.in_erdys - erdys, host.in_nrdys - nrdys, host.in_log.size() - logged));
+    grant_cycle = host.cycle;
+    host.in_grant = 4;
+    for (int i = 0; i < 3000 && host.in_log.size() == logged; i++)
+      pclk_cycles(1);
+    if (host.in_log.size() == logged) begin
+      error("no IN packet within 3000 cycles of the host's first ACK");
+    end
+    else begin
+      usb_host_pkg::usb_packet first;
+      first = host.in_log[logged];
+      $display("first IN packet after the pclk reset: number %0d, %0d bytes, %0d cycles after the first ACK",
+               first.dp_number(), first.length(), first.received_cycle - grant_cycle);
+      if (first.dp_number() != 0 || first.length() != 1024)
+        error($sformatf("first IN packet after the pclk reset is number %0d of %0d bytes, expected number 0 of 1024",
+                        first.dp_number(), first.length()));
+      check_restart_frames(first, "first IN packet after the pclk reset");
+    end
     tclk_cycles(1000);
     traffic_stop();
     drain();
@@ -1172,11 +1348,25 @@ module chalet_dbc_tb;
       host.clear_halt_out();
   endtask
 
+  // Sends an 8-byte OUT DP without waiting for its answer. A DP with a
+  // sequence number the endpoint does not expect gets a retry ACK and
+  // changes nothing, so it makes an answer whenever one is needed.
+  function automatic void send_out_raw(logic [4:0] number);
+    logic [7:0] bytes [$];
+    for (int i = 0; i < 8; i++)
+      bytes.push_back(8'($urandom()));
+    host.send_header(host.make_dph(4'd1, number, 1, 0, bytes, 8));
+  endfunction
+
   task automatic run_out_commands();
     logic [63:0] sent [$];
     int packets [$];
     int lengths [$];
     logic [31:0] value;
+    int base;
+    int fillers;
+    int received;
+    logic [4:0] number;
     watchdog_us = 300.0;
     start(LINK_ENABLE);
 
@@ -1216,6 +1406,55 @@ module chalet_dbc_tb;
     tclk_cycles(400);
     expect_response(256, 0, sent, packets);
 
+    // answers queued two deep while the host holds its credits back
+    for (int i = 0; i < 4000 && dap.taken < sent.size(); i++)
+      tclk_cycles(5);
+    dap.hold = 1;
+    expect_response(256, 0, sent, packets);
+    expect_response(8, 0, sent, packets);
+    number = host.out_number;
+    base = host.out_log.size();
+    host.hold_credits = 1;
+    fillers = 0;
+    received = 0;
+    while (fillers < 12 && fillers - received < 5) begin
+      send_out_raw(number + 5'd7);
+      fillers++;
+      pclk_cycles(300);
+      received = host.out_log.size() - base;
+    end
+    $display("%0d retry answers sent with the credits held, %0d of them received", fillers, received);
+    send_out_raw(number);
+    pclk_cycles(300);
+    if (host.out_log.size() - base != received)
+      error("an answer left the device while the link held five headers without credit");
+    dap.hold = 0;
+    tclk_cycles(500);
+    host.out_wait_erdy = 1;
+    host.release_credits();
+    for (int i = 0; i < 4000 && host.out_log.size() < base + fillers + 2; i++)
+      pclk_cycles(1);
+    if (host.out_log.size() != base + fillers + 2) begin
+      error($sformatf("%0d answers after the credits returned, expected %0d", host.out_log.size() - base,
+                      fillers + 2));
+    end
+    else begin
+      for (int i = 0; i < fillers; i++)
+        if (!host.is_tp(host.out_log[base + i], usb_host_pkg::TP_ACK) || !host.out_log[base + i].retry()
+            || host.out_log[base + i].tp_number() != number)
+          error($sformatf("answer %0d is %s, expected a retry ACK seq %0d", i, host.out_log[base + i].describe(),
+                          number));
+      if (!host.is_tp(host.out_log[base + fillers], usb_host_pkg::TP_NRDY))
+        error($sformatf("answer %0d is %s, expected NRDY", fillers, host.out_log[base + fillers].describe()));
+      if (!host.is_tp(host.out_log[base + fillers + 1], usb_host_pkg::TP_ERDY)
+          || host.out_log[base + fillers + 1].packets() != 1)
+        error($sformatf("answer %0d is %s, expected ERDY NumP 1", fillers + 1,
+                        host.out_log[base + fillers + 1].describe()));
+    end
+    while (host.out_events.size() > 0)
+      void'(host.out_events.pop_front());
+    expect_response(8, 0, sent, packets);
+
     for (int i = 0; i < 4000 && dap.taken < sent.size(); i++)
       tclk_cycles(5);
     if (dap.words.size() != sent.size())
@@ -1241,6 +1480,9 @@ module chalet_dbc_tb;
     int packets [$];
     int response;
     logic [63:0] words [$];
+    int recoveries;
+    int packets_before;
+    logic [127:0] block;
     watchdog_us = 400.0;
     start(CAPTURE_ENABLE | LINK_ENABLE | TRIGGER_ENABLE, 16);
     traffic(1, 40);
@@ -1273,6 +1515,30 @@ module chalet_dbc_tb;
     host.wait_u0(20000);
     pclk_cycles(1500);
 
+    // a single TS1 in U0, and ordered sets wrong in their first byte
+    $display("%0t: one TS1 ordered set in U0", $time);
+    recoveries = host.recoveries;
+    host.send_control_blocks(usb_host_pkg::training_set(0, 8'h00), 1, 1, "a TS1 ordered set in U0");
+    if (host.recoveries != recoveries + 1)
+      error($sformatf("%0d entries to Recovery after one TS1 in U0, expected 1", host.recoveries - recoveries));
+    pclk_cycles(1500);
+    $display("%0t: 16 SKP ordered sets with a bad first byte", $time);
+    recoveries = host.recoveries;
+    block = usb_host_pkg::skip_set();
+    block[7:0] = 8'hCD;
+    host.send_control_blocks(block, 16, 1, "16 SKP ordered sets with a bad first byte");
+    if (host.recoveries != recoveries + 1)
+      error($sformatf("%0d entries to Recovery after 16 bad SKP ordered sets, expected 1", host.recoveries - recoveries));
+    pclk_cycles(1500);
+    $display("%0t: an SDS ordered set with a bad first byte", $time);
+    recoveries = host.recoveries;
+    block = usb_host_pkg::start_data_set();
+    block[7:0] = 8'hE0;
+    host.send_control_blocks(block, 1, 0, "an SDS ordered set with a bad first byte");
+    pclk_cycles(1500);
+    if (host.recoveries != recoveries)
+      error("a bad SDS ordered set in U0 starts Recovery");
+
     // Hot Reset abandons the slots that pclk holds
     $display("%0t: Hot Reset", $time);
     decoder.desync(NEVER, 1);
@@ -1291,6 +1557,28 @@ module chalet_dbc_tb;
     for (int l = 0; l < LANES; l++)
       if (decoder.lanes[l].loss_mode)
         error($sformatf("lane %0d never decodes again after Hot Reset", l));
+
+    // The PENDING_HP timer must run while the advertisement is awaited, so a
+    // lost advertised LGOOD ends in a second Recovery and not in silence.
+    $display("%0t: forced Recovery, advertised LGOOD lost", $time);
+    traffic(1, 40);
+    pclk_cycles(1500);
+    recoveries = host.recoveries;
+    host.lose_advert_lgood = 1;
+    host.force_recovery();
+    for (int i = 0; i < 20000 && host.recoveries < recoveries + 2; i++)
+      pclk_cycles(1);
+    if (host.recoveries < recoveries + 2)
+      error("no second Recovery after the advertised LGOOD was lost");
+    host.wait_u0(20000);
+    packets_before = host.in_packets;
+    pclk_cycles(1500);
+    $display("%0d IN packets in the 1500 cycles after the second Recovery", host.in_packets - packets_before);
+    if (host.in_packets == packets_before)
+      error("IN traffic does not resume after the advertised LGOOD was lost");
+    traffic_stop();
+    drain();
+    final_checks();
   endtask
 
   // REGISTERS

@@ -37,6 +37,14 @@ module usb_host_phy
   int connections = 0;
   int in_bytes = 0;
   bit verbose = 0;                // print every header, link command and control block
+  bit lose_advert_lgood = 0;      // send the LGOOD of the next advertisement with a bad CRC-5
+  bit hold_credits = 0;           // keep every LCRD back until release_credits
+  logic [127:0] control_blocks[$]; // sent in U0 in place of the next data blocks
+  usb_packet out_log[$];          // bulk OUT TPs from the device in arrival order, ERDY included
+  usb_packet in_log[$];           // bulk IN DPs taken into in_payload
+  int in_erdys = 0;
+  int in_nrdys = 0;
+  int in_grant_cycle = -1;        // cycle the last word of the latest IN grant reaches pipe_rx
 
   typedef enum int {
     STATE_DOWN,
@@ -151,6 +159,9 @@ module usb_host_phy
   logic [3:0] tx_header;
   logic [22:0] tx_scrambler;
   int tx_data_since_skip = 0;
+  logic [10:0] held_credits[$];
+  int grant_word = 0;             // words queued up to the last one of an IN grant
+  bit grant_word_out = 0;
 
   // RECEIVED WORDS STATE
   parse_state_t parse_state = PARSE_IDLE;
@@ -458,16 +469,17 @@ module usb_host_phy
 
   function automatic void receive_data_block(input logic [127:0] block);
     logic [127:0] clear;
-    if (!rx_scrambler_live) begin
-      if (state == STATE_U0 || state == STATE_IDLE)
-        fail("data block without an SDS before it");
-      return;
-    end
+    // Blocks that the device sends after the host has left U0 still count towards its next SKP.
     rx_data_since_skip++;
     if (rx_data_since_skip > 40) begin
       fail("more than 40 data blocks without a SKP");
       rx_data_since_skip = 0;
       rx_skip_exact = 0;
+    end
+    if (!rx_scrambler_live) begin
+      if (state == STATE_U0 || state == STATE_IDLE)
+        fail("data block without an SDS before it");
+      return;
     end
     for (int k = 0; k < 16; k++)
       {rx_scrambler, clear[8 * k +: 8]} = scramble_byte(block[8 * k +: 8], rx_scrambler);
@@ -616,7 +628,16 @@ module usb_host_phy
     u0_hold = 2;
     command_queue.delete();
     tx_words.delete();
-    queue_command(LGOOD | 11'(last_received));
+    grant_word = 0;
+    if (lose_advert_lgood) begin
+      lose_advert_lgood = 0;
+      command_queue.push_back(control_word(LGOOD | 11'(last_received)) ^ 16'h0800);
+      expect_device_recovery = 1;
+      device_recovery_deadline = cycle + 4 * link_tick + 3000;
+      device_recovery_cause = "the LGOOD of the host advertisement was lost";
+    end else begin
+      queue_command(LGOOD | 11'(last_received));
+    end
     host_letter = 0;
     dut_credit_given = 0;
     dut_credit_used = 0;
@@ -647,7 +668,10 @@ module usb_host_phy
       payload_lost();
     parse_reset();
     tx_words.delete();
+    grant_word = 0;
     command_queue.delete();
+    held_credits.delete();
+    control_blocks.delete();
     resend_queue.delete();
     credits = 0;
     dut_letter = 0;
@@ -744,6 +768,8 @@ module usb_host_phy
     tx_words.push_back(packet.dw2);
     tx_words.push_back({control_word(bits), crc});
     packet.sent_cycle = cycle;
+    if (packet.kind() == TYPE_TP && packet.subtype() == TP_ACK && packet.endpoint() == 4'd1 && packet.direction_in())
+      grant_word = tx_words.size();
     if (!packet.has_payload)
       return;
 
@@ -773,14 +799,23 @@ module usb_host_phy
     return 4;
   endfunction
 
+  function automatic logic [31:0] take_tx_word();
+    if (grant_word > 0) begin
+      grant_word--;
+      grant_word_out = grant_word == 0;
+    end
+    return tx_words.pop_front();
+  endfunction
+
   function automatic logic [31:0] next_tx_word();
     int best;
     logic [15:0] command;
     usb_packet packet;
     bit corrupt_header;
     bit corrupt_payload;
+    grant_word_out = 0;
     if (tx_words.size() > 0)
-      return tx_words.pop_front();
+      return take_tx_word();
 
     if (command_queue.size() > 0) begin
       best = 0;
@@ -805,7 +840,7 @@ module usb_host_phy
       packet = resend_queue.pop_front();
       credits--;
       push_header_words(packet, 1, 0, 0);
-      return tx_words.pop_front();
+      return take_tx_word();
     end
 
     if (header_queue.size() > 0 && credits > 0 && retry_buffer.size() < 4) begin
@@ -827,7 +862,7 @@ module usb_host_phy
         out_retry_expected = 1;
       end
       push_header_words(packet, 0, corrupt_header, corrupt_payload);
-      return tx_words.pop_front();
+      return take_tx_word();
     end
     return 32'h0;
   endfunction
@@ -861,6 +896,9 @@ module usb_host_phy
           tx_header = SYNC_CONTROL;
           tx_block = skip_set();
           tx_data_since_skip = 0;
+        end else if (state == STATE_U0 && control_blocks.size() > 0) begin
+          tx_header = SYNC_CONTROL;
+          tx_block = control_blocks.pop_front();
         end else begin
           words = 128'h0;
           if (state == STATE_IDLE) begin
@@ -868,8 +906,11 @@ module usb_host_phy
           end else if (u0_hold > 0) begin
             u0_hold--;
           end else begin
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < 4; k++) begin
               words[32 * k +: 32] = next_tx_word();
+              if (grant_word_out)
+                in_grant_cycle = cycle + k;
+            end
           end
           tx_header = SYNC_DATA;
           for (int k = 0; k < 16; k++)
@@ -1090,7 +1131,10 @@ module usb_host_phy
     end
     if (!lgood_muted)
       queue_command(LGOOD | 11'(number));
-    queue_command(LCRD | 11'(host_letter % 4));
+    if (hold_credits)
+      held_credits.push_back(LCRD | 11'(host_letter % 4));
+    else
+      queue_command(LCRD | 11'(host_letter % 4));
     host_letter++;
     if (packet.has_payload)
       expect_payload(packet, 0);
@@ -1361,10 +1405,12 @@ module usb_host_phy
   function automatic void in_tp(input usb_packet packet);
     case (packet.subtype())
       TP_NRDY: begin
+        in_nrdys++;
         in_wait_erdy = 1;
         in_window_end = in_expected;
       end
       TP_ERDY: begin
+        in_erdys++;
         if (!in_wait_erdy)
           fail("ERDY on bulk IN without an EOB or NRDY before it");
         if (packet.packets() != 5'd1)
@@ -1429,6 +1475,8 @@ module usb_host_phy
     for (int i = 0; i < length; i++)
       in_payload.push_back(byte'(packet.data[i]));
     in_packets++;
+    packet.received_cycle = cycle;
+    in_log.push_back(packet);
     in_bytes += length;
     in_wire_bytes += length;
     in_expected++;
@@ -1456,6 +1504,8 @@ module usb_host_phy
 
   // BULK OUT
   function automatic void out_tp(input usb_packet packet);
+    packet.received_cycle = cycle;
+    out_log.push_back(packet);
     if (packet.subtype() == TP_ERDY) begin
       if (!out_wait_erdy)
         fail("ERDY on bulk OUT without an NRDY before it");
@@ -1953,6 +2003,33 @@ module usb_host_phy
     repeat (count + 200) @(posedge pclk);
     wait_u0(recovery_limit + 2000);
   endtask
+
+  // Sends control blocks in a row in U0, in place of data blocks. The device
+  // takes a TS1 as the start of Recovery, any other block that is not an
+  // ordered set as a framing error, and 16 framing errors as Recovery too.
+  task automatic send_control_blocks(input logic [127:0] block, input int count, input bit recovery, input string what);
+    int waited;
+    waited = 0;
+    while ((state != STATE_U0 || tx_words.size() > 0) && waited < response_limit) begin
+      @(posedge pclk);
+      waited++;
+    end
+    for (int i = 0; i < count; i++)
+      control_blocks.push_back(block);
+    if (recovery) begin
+      expect_device_recovery = 1;
+      device_recovery_deadline = cycle + 5 * count + 2000;
+      device_recovery_cause = what;
+    end
+    repeat (5 * count + 400) @(posedge pclk);
+    wait_u0(recovery_limit + 2000);
+  endtask
+
+  function automatic void release_credits();
+    hold_credits = 0;
+    while (held_credits.size() > 0)
+      queue_command(held_credits.pop_front());
+  endfunction
 
   task automatic hot_reset();
     in_hold = 1;

@@ -128,6 +128,7 @@ package usb_host_pkg;
     bit payload_complete;
     logic [2:0] link_number;
     int sent_cycle;
+    int received_cycle;
 
     function logic [4:0] kind();
       return dw0[4:0];
