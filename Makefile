@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all check bench bench-ci model controller xcheck vectors early signoff clean synth place repair
+.PHONY: all check bench bench-ci model controller xcheck vectors early signoff check-vt clean synth place repair
 
 all: flow-repair
 
@@ -22,7 +22,7 @@ repair: flow-repair
 check: bench-ci controller xcheck flow-ci early
 
 bench-ci:
-	signoff run signoff/chalet_dbc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run signoff/chalet_dbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 bench:
 	signoff run signoff/chalet_dbc.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -44,8 +44,14 @@ vectors:
 	python3 model/gen_vectors.py
 
 # SIGN-OFF
-signoff: flow-repair
+# Every stage to GDS, the own checks that need the layout, then the whole
+# sign-off run.
+signoff: flow-gds flow-views flow-scan-shift flow-final-clocks check-vt controller xcheck
 	signoff run signoff/chalet_dbc.toml -j $(SIGNOFF_JOBS)
+
+check-vt: $(FLOW_BUILD)/final/chalet_dbc.odb
+	CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_vt.tcl > $(FLOW_BUILD)/check_vt.log 2>&1 || { cat $(FLOW_BUILD)/check_vt.log; exit 1; }
+	grep "^VT\|^CHECK_VT" $(FLOW_BUILD)/check_vt.log
 
 clean:
 	rm -rf build/chalet_dbc build/signoff build/model build/controller

@@ -40,13 +40,14 @@ set_output_delay {*}$sclk_edge -min 0 $functional_outputs
 set_output_delay {*}$sclk_edge -max 3000 $functional_outputs
 
 # RESETS
-# The reset pins are asserted asynchronously. Each is bounded by its own
-# domain's period, which also covers the test_mode bypass into the
-# synchronous resets, and has no hold check.
+# The reset pins are asserted asynchronously and have no hold check. In
+# shift every domain runs on sclk, and the test_mode bypass makes each reset
+# pin a path through the logic to the functional outputs, so each is bounded
+# by the sclk period.
 foreach {port clock bound} {
-  tclk_reset_n sclk 888.8
-  pclk_reset_n sclk 3200
-  aclk_reset_n sclk 5000
+  tclk_reset_n sclk 10000
+  pclk_reset_n sclk 10000
+  aclk_reset_n sclk 10000
 } {
   set_input_delay 0 -clock $clock [get_ports $port]
   set_max_delay $bound -ignore_clock_latency -from [get_ports $port]

@@ -4,7 +4,11 @@ flow_settings $constraints_dir/chalet_dbc_flow.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
-set clock_buffer BUFx12f_ASAP7_75t_R
+
+# TREE BUFFER
+# SLVT buffers: an RVT tree gave 374 ps of tclk insertion in func, an LVT
+# tree 310 ps, against 350 ps with another 55 ps ahead of the tree in capture.
+set clock_buffer BUFx12f_ASAP7_75t_SL
 
 # TREE ROOTS
 # Each tree starts at the output of its root mux, so that the controllers and
@@ -49,6 +53,34 @@ foreach inst [$block getInsts] {
     lappend macro_pins [list $iterm $clock]
     $iterm disconnect
   }
+}
+
+# CONTROLLER CLOCK PATH
+# The capture gate and both muxes of each controller, and the aclk mux, go to
+# SLVT, because the capture path through them adds to the insertion delay.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_clock_reset.* $name]} {
+    continue
+  }
+  if {![regexp {(mode_mux|shift_mux|aclk_mux)\.and_or$|capture_gate\.gate$} $name]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_R$} $master_name _ASAP7_75t_SL faster]} {
+    error "$name is $master_name, not an RVT cell"
+  }
+  set master [[ord::get_db] findMaster $faster]
+  if {$master eq "NULL"} {
+    error "no master $faster"
+  }
+  $inst swapMaster $master
+  puts "CTS $name to $faster"
+  incr swapped
+}
+if {$swapped != 7} {
+  error "expected 7 controller clock cells, swapped $swapped"
 }
 
 # CLOCK TREES
@@ -162,9 +194,11 @@ detailed_placement
 
 # PROPAGATED CLOCKS
 # Port budgets follow the mean arrival at the registers once the tree is
-# built, so the SDC is read again.
+# built, so the SDC is read again. Repair here works in func. The shift and
+# capture sessions that follow repair hold in their own modes, because one
+# session can't hold the SDCs of two modes.
 set ::clock_tree_built 1
-flow_settings $constraints_dir/chalet_dbc_flow.sdc
+flow_settings $constraints_dir/chalet_dbc_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_report tree
@@ -172,14 +206,12 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # TIMING REPAIR
+# Global route costs tclk about 35 ps of setup against these estimates, so
+# setup is repaired with a margin here.
 foreach family {A B C F H I M N O X} {
   unset_dont_use ${family}*_ASAP7_75t_SL
 }
-# Hold repair may not break setup. The flow SDC leaves test_mode free, so an
-# input port is launched on the slower capture path and captured on the direct
-# one. Allowed to break setup, hold repair put eight buffers on ATB inputs and
-# left tclk setup at -207 ps.
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # LEGALIZATION
@@ -199,5 +231,4 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
-write_db $build_dir/cts.odb
-write_verilog $build_dir/cts.v
+write_db $build_dir/cts_func.odb

@@ -6,6 +6,13 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC     := $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc $(FLOW_ROOT)/constraints/*.tcl))
 
+# The constraints that each stage reads. Placement and its repair work with
+# the flow SDC, the tree and later stages with the modes' own.
+SDC_SHARED   := $(FLOW_ROOT)/constraints/chalet_dbc_derates.tcl $(FLOW_ROOT)/constraints/chalet_dbc_crossings.tcl
+SDC_PLACE    := $(FLOW_ROOT)/constraints/chalet_dbc_flow.sdc $(SDC_SHARED)
+SDC_FUNC     := $(FLOW_ROOT)/constraints/chalet_dbc_func.sdc $(SDC_SHARED)
+SDC_MODES    := $(foreach mode,func shift capture,$(FLOW_ROOT)/constraints/chalet_dbc_$(mode).sdc) $(SDC_SHARED)
+
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the
 # command line. DFFHQx4 has no scan twin. RVT logic and LVT flops are barred
 # so that synthesis gives RVT flops and LVT logic.
@@ -33,8 +40,11 @@ flow_stamp = mkdir -p $(dir $@) && sha256sum $(1) > $@.new && \
 .PHONY: flow-always
 flow-always:
 
+# Synthesis follows the RTL, the flow settings and the list of barred cells,
+# not the rest of this file.
 $(FLOW_BUILD)/stamps/synth: flow-always
-	@$(call flow_stamp,$(FLOW_RTL) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk)
+	@mkdir -p $(dir $@) && { sha256sum $(FLOW_RTL) $(FLOW_DIR)/config.mk; echo "$(FLOW_DONT_USE)"; } > $@.new && \
+	  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 $(FLOW_BUILD)/stamps/floorplan: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl)
 $(FLOW_BUILD)/stamps/scan: flow-always
@@ -42,19 +52,25 @@ $(FLOW_BUILD)/stamps/scan: flow-always
 $(FLOW_BUILD)/stamps/grid: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/grid.tcl)
 $(FLOW_BUILD)/stamps/place: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_SDC))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(SDC_PLACE))
 $(FLOW_BUILD)/stamps/repair: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_SDC))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(SDC_PLACE))
 $(FLOW_BUILD)/stamps/stitch: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_SDC))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/stitch.tcl $(SDC_PLACE))
 $(FLOW_BUILD)/stamps/scan_shift: flow-always
 	@$(call flow_stamp,$(FLOW_ROOT)/tests/scan/run.sh $(FLOW_ROOT)/tests/scan/tb_scan_shift.sv $(FLOW_ROOT)/models/*.v)
 $(FLOW_BUILD)/stamps/cts: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_SDC))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/clocks: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_ROOT)/scripts/clock_report.tcl $(FLOW_SDC))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_ROOT)/scripts/clock_report.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/route: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(FLOW_SDC))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FUNC))
+$(FLOW_BUILD)/stamps/droute: flow-always
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/droute.tcl)
+$(FLOW_BUILD)/stamps/final: flow-always
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(SDC_FUNC))
+$(FLOW_BUILD)/stamps/views: flow-always
+	@$(call flow_stamp,$(FLOW_DIR)/views.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/checks: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/checks.tcl $(FLOW_ROOT)/scripts/check_floorplan.tcl $(FLOW_SDC))
 
@@ -86,11 +102,48 @@ $(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/stamps/repair
 $(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/repaired.odb $(FLOW_BUILD)/stamps/stitch
 	$(call flow_run,$(FLOW_DIR)/stitch.tcl,,stitch)
 
+# The tree is built and repaired in func, then hold is repaired in shift and
+# in capture, each in a session of its own.
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/stamps/cts
 	$(call flow_run,$(FLOW_DIR)/cts.tcl,,cts)
+	$(call flow_run,$(FLOW_DIR)/hold.tcl,HOLD_MODE=shift HOLD_IN=cts_func.odb HOLD_OUT=cts_shift.odb,cts_shift)
+	$(call flow_run,$(FLOW_DIR)/hold.tcl,HOLD_MODE=capture HOLD_IN=cts_shift.odb HOLD_OUT=cts.odb,cts_capture)
 
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/route
 	$(call flow_run,$(FLOW_DIR)/route.tcl,,route)
+
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/stamps/droute
+	$(call flow_run,$(FLOW_DIR)/droute.tcl,,droute)
+
+$(FLOW_BUILD)/final/chalet_dbc.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/stamps/final
+	$(call flow_run,$(FLOW_DIR)/final.tcl,FINAL_IN=routed.odb,final)
+
+# The GDS is streamed by the flow's own KLayout step from the final DEF, with
+# the views of all three Vt flavours. The SRAM macros have no layout of their
+# own.
+FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/chalet_dbc/base
+$(FLOW_BUILD)/final/chalet_dbc.gds: $(FLOW_BUILD)/final/chalet_dbc.odb
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_BUILD)/final/chalet_dbc.def $(FLOW_RESULTS)/6_final.def
+	$(FLOW_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*' ASAP7_USE_VT="RVT LVT SLVT" \
+	  > $(FLOW_BUILD)/gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/gds.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+# The SDC of each mode, a timing model at each corner and the abstract, each
+# from a session of its own on the final database.
+FLOW_VIEWS := $(foreach mode,func shift capture,$(FLOW_BUILD)/views/chalet_dbc_$(mode).sdc) \
+              $(foreach corner,slow typical fast,$(FLOW_BUILD)/views/chalet_dbc_$(corner).lib) \
+              $(FLOW_BUILD)/views/chalet_dbc.lef
+$(FLOW_BUILD)/views.ok: $(FLOW_BUILD)/final/chalet_dbc.gds $(FLOW_BUILD)/stamps/views
+	rm -f $@
+	$(call flow_run,$(FLOW_DIR)/views.tcl,VIEW_MODE=func VIEW_CORNER=slow,views_func_slow)
+	$(call flow_run,$(FLOW_DIR)/views.tcl,VIEW_MODE=func VIEW_CORNER=typical,views_func_typical)
+	$(call flow_run,$(FLOW_DIR)/views.tcl,VIEW_MODE=func VIEW_CORNER=fast,views_func_fast)
+	$(call flow_run,$(FLOW_DIR)/views.tcl,VIEW_MODE=shift VIEW_CORNER=slow,views_shift_slow)
+	$(call flow_run,$(FLOW_DIR)/views.tcl,VIEW_MODE=capture VIEW_CORNER=slow,views_capture_slow)
+	ls $(FLOW_VIEWS) > /dev/null
+	touch $@
 
 # CHECKS
 # Each mode's SDC and the flow's own are read on the placed database. The
@@ -120,7 +173,15 @@ $(FLOW_BUILD)/clocks.ok: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/clocks
 	grep -h "^CLOCK\|^SCAN_ENABLE" $(FLOW_BUILD)/clock_report.log
 	touch $@
 
-.PHONY: flow-synth flow-place flow-repair flow-ci flow-stitch flow-scan-shift flow-cts flow-clocks flow-route
+# The same report on the final database, with its extracted parasitics.
+$(FLOW_BUILD)/final_clocks.ok: $(FLOW_BUILD)/final/chalet_dbc.odb $(FLOW_BUILD)/stamps/clocks
+	rm -f $@
+	$(call flow_run,$(FLOW_ROOT)/scripts/clock_report.tcl,CLOCK_DB=$(FLOW_BUILD)/final/chalet_dbc.odb CLOCK_SPEF=$(FLOW_BUILD)/final/chalet_dbc.spef,final_clock_report)
+	grep -h "^CLOCK\|^SCAN_ENABLE" $(FLOW_BUILD)/final_clock_report.log
+	touch $@
+
+.PHONY: flow-synth flow-place flow-repair flow-ci flow-stitch flow-scan-shift flow-cts flow-clocks flow-route \
+        flow-droute flow-final flow-gds flow-final-clocks flow-views
 flow-synth: $(FLOW_BUILD)/synth.v
 flow-place: $(FLOW_BUILD)/placed.odb
 flow-repair: $(FLOW_BUILD)/repaired.odb
@@ -130,3 +191,8 @@ flow-scan-shift: $(FLOW_BUILD)/scan_shift.ok
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-clocks: $(FLOW_BUILD)/clocks.ok
 flow-route: $(FLOW_BUILD)/groute.odb
+flow-droute: $(FLOW_BUILD)/routed.odb
+flow-final: $(FLOW_BUILD)/final/chalet_dbc.odb
+flow-gds: $(FLOW_BUILD)/final/chalet_dbc.gds
+flow-final-clocks: $(FLOW_BUILD)/final_clocks.ok
+flow-views: $(FLOW_BUILD)/views.ok

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-flow_settings $constraints_dir/chalet_dbc_flow.sdc
+flow_settings $constraints_dir/chalet_dbc_func.sdc
 set_propagated_clock [all_clocks]
 
 # LAYERS
@@ -23,6 +23,34 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $
 }
 puts "ROUTE overflow $overflow"
 
+if {$overflow > 0} {
+  write_db $build_dir/groute_overflow.odb
+  error "global route left $overflow overflow, see congestion.rpt"
+}
+estimate_parasitics -global_routing
+flow_report groute_before
+
+# TIMING REPAIR
+# Repair works on the routed estimates in func. New and moved cells are
+# routed again incrementally.
+foreach family {A B C F H I M N O X} {
+  unset_dont_use ${family}*_ASAP7_75t_SL
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+global_connect
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
+  error "no total overflow in the incremental global route report"
+}
+puts "ROUTE overflow after repair $overflow"
+
 # REPORTS
 estimate_parasitics -global_routing
 flow_report groute
@@ -38,7 +66,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 
 if {$overflow > 0} {
   write_db $build_dir/groute_overflow.odb
-  error "global route left $overflow overflow, see congestion.rpt"
+  error "global route left $overflow overflow after repair, see congestion_repair.rpt"
 }
 write_guides $build_dir/groute.guide
 write_db $build_dir/groute.odb

@@ -75,8 +75,10 @@ if {[info exists ::env(CLOCK_MODE)]} {
   set ::clock_tree_built 1
   flow_settings $constraints_dir/chalet_dbc_$mode.sdc
   set_propagated_clock [all_clocks]
-  if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
-    estimate_parasitics -global_routing
+  if {[info exists ::env(CLOCK_SPEF)]} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(CLOCK_SPEF)
+    }
   } else {
     estimate_parasitics -placement
   }
