@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had taken no part in it, working concrete cases through the requirements and the plan. Each row gives the failing case, its severity, the change made, and the test or run that covers it. Row R11 comes from a second reading of the plan.
+The plan was reviewed before design work by reviewers who had taken no part in it, working concrete cases through the requirements and the plan. Each row gives the failing case, its severity, the change made, and the test or run that covers it. Row R11 comes from a second reading of the plan, and row R12 from the first clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +67,8 @@ The plan was reviewed before design work by reviewers who had taken no part in i
      - serious
      - Every lane frame is full. After the last code an end mark (``1`` and an ATID of 0, cut short when it does not fit) and zero bits fill the 13 code bytes under the lane ID, so a demultiplexed lane always yields 14 bytes a frame. Beats with ATID 0 or a reserved ID are dropped at the port.
      - bench runs ``flush``, ``trigger`` and ``lanes``; reference model decoder
+   * - R12
+     - The plan puts the clock trees on RVT buffers. The first tree in RVT gave 374 ps of tclk insertion in func at the slow corner, and capture added about 55 ps through the capture gate and the shift mux, against 350 ps.
+     - serious
+     - The tree buffers (``BUFx12f``) and the controllers' capture gates and muxes are SLVT, a few hundred cells. An LVT tree gave 310 ps in func, which still left capture over.
+     - clock report of run 7 at the tree

@@ -211,7 +211,7 @@ Trace path rules settled in the design
 - The drain's own flush request follows the lane flush by 12 cycles, or the taking of the trigger row, or a trigger with no room. It stays pending through full slots until the buffer is empty. The slot in progress then goes out short, or the request is dropped when there is nothing to send.
 - FLUSH_INTERVAL counts with a 1,024-cycle prescaler and a countdown that reloads at expiry. After reset, or when the interval changes from 0, the first flush comes one prescaler period late.
 - A capture start drops unread rows, clears FRAMES, TRIGGERED and TRIGGER_NO_ROOM. FRAMES counts lane and trigger rows as they enter the bank registers. CAPTURING means capture is enabled and the buffer is not stopped.
-- While tclk sees pclk in reset, the tclk side drops buffered rows and rows in flight, and the drain and packet writer start again at slot 0 with every ``full`` low. The lanes get a restart pulse as pclk leaves reset, so the first rows sent carry restart frames.
+- While tclk sees pclk in reset, the tclk side drops buffered rows and rows in flight, and the drain and packet writer start again at slot 0 with every ``full`` low. The lanes get a restart pulse as pclk leaves reset. Frames of a lane's old segment that are already in the lane when the pulse arrives can still come before its restart frame, and the host discards them, because their segment began before the reset.
 - The ``busy`` and ``done`` synchronizers are never cleared, and ``full`` with the slot pointer clears only while pclk is seen in reset, so a tclk reset never reorders or overwrites a slot that was handed over.
 - A trigger with no room sets both TRIGGERED and TRIGGER_NO_ROOM and is acknowledged on the next cycle, as is a trigger that does nothing. A REARM during a trigger clears the flags and lets the sequence finish.
 - WATERMARK is not checked against its range. A value above 987 can let rows be overwritten.
@@ -588,6 +588,190 @@ pclk aclk status and counters, sampled on request and acknowledge      qualified
 pins each resets                                                       reset
 ==== ==== ============================================================ =======================
 
+Physical design
+---------------
+
+We harden the block flat, with one clock tree per functional clock. Synthesis runs in OpenROAD-flow-scripts at the slow corner. The flow's own stages follow, each saving a database: floorplan, scan flop swap, power grid, placement, placement repair, scan stitching, clock trees with hold repair in the test modes, global route with repair, detailed route, and fill with the hand-off views. Measured figures are kept in the run records.
+
+Floorplan
+~~~~~~~~~
+
+Data flows from west to east. The ATB pins and the lanes are in the west region, the trace buffer banks in the centre, and the two-clock SRAMs, the USB layers and the PIPE pins in the east region.
+
+The outline is computed from each synthesized netlist rather than fixed. The core area is the standard-cell area divided by 0.53, plus every macro with its halo, and the core is twice as wide as it is high. Flops are counted at the size of ``SDFHx1``, which replaces them in the scan stage. The height is rounded up to a whole number of row pairs and the width to the site. For the planned 50,000 cells (about 7,300 um2 with scan flops) and 8,230 um2 of macros with their halos, the rule gives a core of 208.9 x 105.3 um.
+
+Utilization is the standard-cell area, not counting taps, fillers and decaps, over the core area less every macro and its halo. It starts at 53%. The floorplan check holds the placed design within 4 points of 53%, because port buffers and electrical repair add cells after the outline is set. Global placement runs at a target density of 65% to leave room for them.
+
+=================== ======================================================= ============
+item                rule                                                    planned (um)
+=================== ======================================================= ============
+row height          ASAP7 7.5-track row                                     0.27
+site width                                                                  0.054
+core to die margin  four rows on every side                                 1.08
+macro halo          on every side of every macro                            1.0
+bank channel        between banks 1 and 2                                   15.0
+slot channel        between the two slots of each pair                      10.0
+bank row            4 x 16.72 + 2 x 2.0 + 15.0, between outer macro edges   85.88
+west region         64/120 of the core width less the row and its halos     64.6
+east region         56/120 of the core width less the row and its halos     56.5
+tap cell pitch      taps also serve as end caps                             25.0
+=================== ======================================================= ============
+
+The 64 to 56 split of the width beside the bank row comes from the planned cell area of each side at 53%. No placement region is fenced. The logic settles into its region because its pins and macros are there, and the floorplan check reports the cell density of the west, centre and east regions so that a crowded region shows up after placement.
+
+The macros are found by master name and ordered by instance name. They are placed as below and fixed, each with a 1 um halo.
+
+============== ====================== ============== =========== ====================================
+macro          master                 size (um)      orientation pins face
+============== ====================== ============== =========== ====================================
+bank 0         ``fakeram_256x128``    16.72 x 84.0   R0          west, toward the lanes
+bank 1         ``fakeram_256x128``    16.72 x 84.0   MY          east, into the channel
+bank 2         ``fakeram_256x128``    16.72 x 84.0   R0          west, into the channel
+bank 3         ``fakeram_256x128``    16.72 x 84.0   MY          east, toward the east region
+slots 0 and 2  ``fakeregfile_128x64`` 8.36 x 33.6    MY          east, into the slot channel
+slots 1 and 3  ``fakeregfile_128x64`` 8.36 x 33.6    R0          west, into the slot channel
+command buffer ``fakeregfile_64x64``  8.36 x 28.0    R0          west, toward the command reader
+============== ====================== ============== =========== ====================================
+
+All macro pins are on one edge on M4, so the orientation sets the side they face. The banks stand in one row, centred in height, with banks 0 and 1 back to back, then the 15 um channel, then banks 2 and 3 back to back. The channel and the rows above and below the banks (about 10 um each) are left for the bank registers and crossbar, the buffer control, trigger and drain, the APB register file on the north side and the DAP slices on the south side. The macros block M1 to M4 only, so M5 to M7 route over them.
+
+The five two-clock SRAMs stand in two short rows against the north and south core edges, centred in the width of the east region. The south row holds the command buffer and slots 2 and 3, and the north row holds slots 0 and 1 above them. None is rotated, so that their M4 supply bars stay horizontal under the vertical M5 straps. The north row is set down to the 0.048 um M4 track grid, because ``place_macro`` moves a macro onto the track of its pins and would otherwise push it past the core edge.
+
+Pins are placed by query on their port names. Signal pins are on M4 on the east and west edges and on M5 on the north and south edges, at least two tracks apart. Positions are given against the core height and against the middle of the bank row, which is the middle of the bank channel.
+
+===== ======================================== ====================================================
+edge  pins                                     position
+===== ======================================== ====================================================
+west  ``atb0_*``                               0.78 to 1.00 of the core height
+west  ``atb1_*``                               0.56 to 0.78
+west  ``cti_*``                                0.52 to 0.56
+west  ``atb2_*``                               0.30 to 0.52
+west  ``atb3_*``                               0.08 to 0.30
+west  ``dap_*``                                0 to 0.08, next to the DAP slices
+east  ``pclk``                                 mid-height, on M4
+east  ``pipe_tx_*``, ``pipe_power_down``       from 2 um above mid-height to the top
+east  ``pipe_rx_*``, ``pipe_phy_status``       from the bottom to 2 um below mid-height
+north ``aclk``                                 above the middle of the bank row, on M5
+north ``apb_*``                                within 30 um of the middle of the bank row
+south ``tclk``                                 below the middle of the bank row, on M5
+south ``sclk``, ``test_mode``, ``scan_enable`` 4 to 30 um east of the middle of the bank row
+south ``tclk_reset_n``, ``pclk_reset_n``,      as above
+      ``aclk_reset_n``
+south ``scan_in``, ``scan_out``                under the west region, up to 2 um short of bank 0
+===== ======================================== ====================================================
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M1 holds the cell pins and rails, and M8 and M9 carry supply only. Global route keeps back 50% of the M2 tracks, 30% of M3 and 20% of M4 to M7 for pin access and the rails.
+
+===== ========== ===============================================================
+layer direction  use
+===== ========== ===============================================================
+M1               cell pins, VDD and VSS rails
+M2    horizontal signals, rails over the M1 rails
+M3    vertical   signals
+M4    horizontal signals, clocks, east and west pins, SRAM pins and supply bars
+M5    vertical   signals, clocks, straps, north and south pins
+M6    horizontal signals, clocks, straps
+M7    vertical   signals, clocks, sparse straps
+M8    horizontal supply straps
+M9    vertical   supply straps, which are the block's VDD and VSS pins
+===== ========== ===============================================================
+
+Each strap below is a VDD and VSS pair that repeats at the pitch. The metal share is the width of both straps over the pitch.
+
+================== ========== ============ ========== =========== ===========
+layer              width (um) spacing (um) pitch (um) offset (um) metal share
+================== ========== ============ ========== =========== ===========
+M1, M2 rails       0.018                   0.54       0
+M5                 0.12       0.072        2.16       1.5         11%
+M5 over the SRAMs  0.12       0.072        2.16       1.0         11%
+M6                 0.288      0.096        4.32       1.504       13%
+M7                 0.544      0.544        21.6       5.4         5%
+M8                 1.6        1.6          21.6       5.4         15%
+M9                 1.6        1.6          21.6       5.4         15%
+================== ========== ============ ========== =========== ===========
+
+The rails follow the cell rows, with M2 directly over M1. The M5 and M6 straps feed the cells, and M7 is kept sparse to leave its tracks to signals. The grid connects M1 to M2, M2 to M5 through M3 and M4, and then each layer to the next up to M9. The stock via arrays above M6 break the cut spacing rules, so their cuts are spread to a legal pitch of 0.078 um from M6 to M8 and 0.114 um from M8 to M9.
+
+The SRAM supply pins are horizontal M4 bars. A grid of its own over each macro and its halo crosses them with M5 straps, which join the core M6 straps above.
+
+The M9 straps are the block's VDD and VSS pins. The IR budget is 3% per rail, measured from those pins, with 5 mW for each bank and 2 mW for each two-clock SRAM. A parent's drop to the pins adds to it.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree starts at the output of its root mux, so that the controllers and the counters on the free PLL clock stay above the tree.
+
+===== ============================================ ================================= =============================
+clock root mux                                     pin                               limits
+===== ============================================ ================================= =============================
+tclk  ``u_clock_reset.tclk_controller.mode_mux``   south edge, below the bank row    350 ps insertion, 80 ps skew
+pclk  ``u_clock_reset.pclk_controller.mode_mux``   east edge, mid-height             350 ps insertion, 80 ps skew
+aclk  ``u_clock_reset.aclk_mux``                   north edge, at the register file  none
+===== ============================================ ================================= =============================
+
+sclk has no tree of its own. It enters the three trees through the shift muxes and the aclk mux.
+
+Every tree is built from ``BUFx12f`` in SLVT, as root and as tree buffer. An RVT tree gave 374 ps of tclk insertion in func at the slow corner (run record "First clock tree"), and a trial with LVT buffers gave 310 ps. Capture adds about 55 ps through the capture gate and the shift mux ahead of the tree, which would still take an LVT tree over the limit. So the tree buffers are SLVT, and the seven cells on the capture path are swapped to SLVT before the tree is built: the capture gate, shift mux and mode mux of each controller, and the aclk mux.
+
+The tree builder clusters up to 25 sinks within 40 um and routes the clock nets on M4 to M7, with wire parasitics estimated on M5. The controllers stay where placement put them, beside their pins, and are locked while the tree is built. Left free, a root mux was pulled to the middle of its tree, which put 50 um of wire behind the port driver and the shift mux. After the tree, the first buffer of the tclk and pclk trees is moved beside its root mux, so that a tree buffer drives the trunk.
+
+The tree builder would put the SRAM clock pins on a tree of their own, clocked well ahead of the flops. Their pins are therefore taken off the roots before the tree is built. Afterwards each pin gets its own buffer at the pin, of the leaf buffer's type, fed from the input net of the nearest leaf buffer of its clock. An SRAM is thus clocked at the leaf level with the flops around it. The two-clock SRAMs have one pin on each of their trees.
+
+Insertion is the latest rising-edge arrival at any register or SRAM clock pin below the root mux, counted from the block pin and taken with the mode's derates. Skew is the spread between the latest and the earliest of those arrivals. A project script measures both for tclk and pclk in func and capture, at the slow and fast corners, once after the tree with placement parasitics and again on the final database with extracted parasitics. The same script reports the latest ``scan_enable`` arrival at an SE pin in capture.
+
+Scan
+~~~~
+
+After the floorplan, every ``DFFHQNx1`` to ``DFFHQNx3`` becomes an ``SDFHx1`` of the same Vt under the same name, with its SE pin on ``scan_enable``. Flops whose clock pin sits on a clock port's own net are the controllers' counters and synchronizers, which run on the free PLL clock, and they are not swapped. The reset synchronizers have asynchronous clear and are not swapped either, and the stitch stage stops if either kind is found in scan.
+
+The chains are stitched after placement repair, by location:
+
+- 24 chains, 16 on tclk, 6 on pclk and 2 on aclk, each inside one domain. A flop's domain is found by tracing its clock pin back through buffers, inverters, the clock muxes and the clock pin of any ICG to a functional clock port.
+- Each domain's flops are sorted from west to east and cut into vertical strips of equal count, one strip a chain. The strips go to the chains in the order of their scan pins from west to east.
+- A chain runs north up the west half of its strip and south down the east half, so it starts and ends near its pins on the south edge. The links from the pins to the far strips are long and are buffered by electrical repair.
+- No chain ends on the first stage of a synchronizer cell, because the ``scan_out`` port would then be a second load on a node that can be metastable in func. The last flop that is not a first stage is moved to the end of the chain.
+- ``SDFHx1`` drives QN only, so every flop inverts the shifted data. The stitch stage traces each chain from ``scan_in`` to ``scan_out`` and writes its length and inversion count to the chain report, which the shift simulation reads.
+
+The buffer that held each ``scan_out`` low in the RTL takes the last flop of its chain, and its tie cell is removed.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Every stage after synthesis reads the slow (SS) and fast (FF) libraries of all three Vt flavours and repairs at both corners together. The SRAM views are typical only, so the same view serves both corners, and their delays are derated by 10% each way on top of the 5% OCV.
+
+============================================= ===== ==========================================================
+cells                                         Vt    how
+============================================= ===== ==========================================================
+flops                                         RVT   LVT and SLVT flops are barred in every stage
+logic                                         LVT   RVT logic is barred in synthesis and after
+logic on paths that need it                   SLVT  freed in timing repair only
+clock tree buffers, controller clock cells    SLVT  set at the clock tree stage
+============================================= ===== ==========================================================
+
+``DFFHQx4`` is barred because it has no scan twin, and repair may not add or resize scan flops or clock gates. SLVT is limited to 32% of the standard cells, not counting fill, decaps and taps, and a project script checks the share on the final database.
+
+Port budgets count from the mean arrival of each clock at the block's registers. Before the tree that arrival is zero. After it, every stage reads its SDC again with propagated clocks, so the budgets follow the tree.
+
+Placement runs electrical repair and buffers the ports, with no timing repair. Timing is repaired after placement, after the tree in each mode, and after global route. Placement and its repair use the flow SDC, which leaves ``test_mode`` and ``scan_enable`` free so that each tree carries both its functional clock and sclk. Later stages use the mode SDCs.
+
+================= ============ ================ ============ =========== ============
+stage             constraints  parasitics       setup margin hold margin buffer limit
+================= ============ ================ ============ =========== ============
+placement repair  flow SDC     placement        0            10 ps       20%
+clock tree        func         placement        20 ps        10 ps       20%
+hold in shift     shift        placement                     10 ps       5%
+hold in capture   capture      placement                     10 ps       5%
+global route      func         global route     5 ps         10 ps       5%
+ECO, each mode    mode SDC     extracted        5 ps         5 ps        2%
+================= ============ ================ ============ =========== ============
+
+The buffer limit caps the hold buffers as a share of the cells. The setup margin at the tree is there because global route costs tclk about 35 ps of setup against the placement estimates. Hold in shift and capture is repaired in sessions of their own, because one session cannot hold the SDCs of two modes. The clock reaches a domain's registers through the same tree in every mode, so these sessions mainly find the scan paths and the port paths, whose budgets follow each mode's own mean arrival. The ECO script works on the routed database and redraws only the nets of cells it changed. It is not part of the make flow.
+
+The SRAM views ask 50 ps of setup and 50 ps of hold on every input. With their clock pins at the leaf level, the address, data and enable inputs need hold buffers at both corners, so the bank channel, the rows beside the banks and the slot channels are kept clear of macros to give them room.
+
 Protocol models
 ---------------
 
@@ -620,21 +804,21 @@ Verification
 Test plan
 ~~~~~~~~~
 
-============ =========================================================================================================================================================================================
+============ ===========================================================================================================================================================================================================================================================================================================================================================================
 run          what it checks
-============ =========================================================================================================================================================================================
+============ ===========================================================================================================================================================================================================================================================================================================================================================================
 workload     link training, enumeration, four lanes of partly compressible trace with the host granting; prints the sustained IN payload per pclk cycle (at least 27) and gives the activity for power
 saturate     four ports sending never-repeating full beats every cycle for 2,000 cycles; every accepted beat decodes
 trigger      a light and a saturated trigger: acknowledge within 12 cycles, every beat at or before the trigger edge decodes and none after, then re-arm
 lanes        a single lane of 200 full-rate beats against the reference model frame for frame; a decoder that starts after 50 IN packets; compression corners
-flush        FLUSH with ``afvalid`` and ``afready``, flushed frames with end marks, the timed flush
+flush        FLUSH with ``afvalid`` and ``afready``, flushed frames with end marks, the timed flush at FLUSH_INTERVAL 1, and timed flushes exactly 2,048 cycles apart at FLUSH_INTERVAL 2
 watermark    credits withheld until ``atready`` falls at WATERMARK 983; nothing lost when credits return
-reset_tclk   tclk reset during a DP from a slot; a beat in the first cycle after the reset
-reset_pclk   pclk reset while ``dap_ready`` holds a DAP packet; the packet completes whole, the link trains again and the lanes restart
+reset_tclk   tclk reset during a DP from a slot; a beat in the first cycle after the reset; a tclk reset while pclk takes the first of two handed-over slots with a third partly written, after which both arrive whole and the third carries only trace accepted after the reset
+reset_pclk   pclk reset while ``dap_ready`` holds a DAP packet; the PIPE shows reset within the first pclk cycle, the packet completes whole, the link trains again and the lanes restart; slots that fill before the host's first ACK get no ERDY, and the first packet after the ACK is number 0 and opens a segment on every lane
 reset_aclk   aclk reset in mid traffic; an APB access in the first cycle after it
-out_commands OUT packets of 8 to 256 bytes on the DAP stream; 12, 256, 300 and 1,024-byte packets while a command is held
-link_errors  header and DPP CRC errors, LBAD, a lost LGOOD, forced Recovery, U3 suspend and wake, Hot Reset; trace still decodes whole
+out_commands OUT packets of 8 to 256 bytes on the DAP stream; 12, 256, 300 and 1,024-byte packets while a command is held; an NRDY and its ERDY queued two deep behind retry answers while the host holds its LCRDs back
+link_errors  header and DPP CRC errors, LBAD, a lost LGOOD, forced Recovery, U3 suspend and wake, one TS1 in U0 and 16 SKP ordered sets with a bad first byte (each starts Recovery), one SDS with a bad first byte (no Recovery), Hot Reset; trace still decodes whole; then the advertised LGOOD lost after a forced Recovery, which must end in a second Recovery and resumed traffic
 registers    reset values, access types, PSLVERR, writes during APPLY, COMMAND one-shots
-============ =========================================================================================================================================================================================
+============ ===========================================================================================================================================================================================================================================================================================================================================================================
 
-The host model checks every packet, CRC, sequence number, credit and ordered set it receives, and the host-side decoder demultiplexes the IN payload and decodes every lane from its restart frames against the beats that the ATB masters saw accepted. The testbench cannot look inside the block, so the eight-cycle bound from port register to SRAM write is measured by unit tests of the trace path and, in the ``trigger`` run, by the order of the trigger frame against the last kept beats. Cases still to add: the advertisement LGOOD lost after Recovery, a tclk reset while pclk takes a slot, and a slot that is full before the host's first ACK (from the protocol models).
+The host model checks every packet, CRC, sequence number, credit and ordered set it receives, and the host-side decoder demultiplexes the IN payload and decodes every lane from its restart frames against the beats that the ATB masters saw accepted. The testbench cannot look inside the block, so the eight-cycle bound from port register to SRAM write is measured by unit tests of the trace path and, in the ``trigger`` run, by the order of the trigger frame against the last kept beats. The three cases found by the protocol models are in ``link_errors`` (the advertised LGOOD lost after Recovery), ``reset_tclk`` (a tclk reset while pclk takes a slot) and ``reset_pclk`` (a slot that is full before the host's first ACK).
