@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is from the flow's own report at the slow corner with the flow SDC, before the clock tree (ideal clocks), so hold figures there are not final. Overflow and DRC come with routing, which no run has reached yet.
+Each row is one run of the flow on the full design. Timing is from the flow's own report at the slow corner. Up to placement repair it uses the flow SDC with ideal clocks, so hold figures there are not final. From the clock tree on it uses the func SDC with propagated clocks and estimated parasitics. DRC is the detailed router's own count. No row yet has extracted parasitics or a sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,33 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - n/a
      - 67%
+   * - 7
+     - RTL of 8550d11, flow scripts of 0a1ead5, SLVT trees
+     - clock tree, func mode
+     - 64,954
+     - -5.2 / -8.3
+     - +10.0
+     - n/a
+     - n/a
+     - 66%
+   * - 7
+     - same
+     - global route with repair
+     - 65,594
+     - -28.7 / -140.8 (func)
+     - +10.0
+     - 0
+     - n/a
+     - 66%
+   * - 7
+     - same
+     - detailed route
+     - 65,594
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 66%
 
 Records:
 
@@ -113,6 +140,7 @@ Records:
 - History depth: run 3, the choice of ``HISTORY_DEPTH``.
 - DAP handshake: run 4, the DAP packet counter taken off the input budget.
 - First clock tree: run 6, scan stitching, the shift simulation, the first clock tree and global route.
+- SLVT clock trees and detailed route: run 7, the tree buffer, repair in each mode and the first detailed route.
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
