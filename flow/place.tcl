@@ -4,8 +4,11 @@ flow_settings $constraints_dir/chalet_dbc_flow.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
-# Density leaves room above the 53% start for port buffers and repair.
-global_placement -timing_driven -density 0.65
+# At a target density of 0.65 (90% of the free area) the placer of one
+# netlist stalled just above its overflow target and then spread the cells
+# out until the wire length had doubled. A target of 0.72 converges with room
+# left for port buffers and repair.
+global_placement -timing_driven -density 0.72
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
