@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all check bench bench-ci model controller xcheck vectors early signoff check-vt clean synth place repair
+.PHONY: all check bench bench-ci model controller controller-gates xcheck vectors early signoff check-vt check-scan-domains clean synth place repair
 
 all: flow-repair
 
@@ -37,6 +37,17 @@ model:
 controller:
 	bash tests/controller/run.sh
 
+# Both controllers on the final netlist, with the delays of each corner from
+# the extracted parasitics.
+CONTROLLER_GATES := $(FLOW_BUILD)/controller_gates
+controller-gates: $(FLOW_BUILD)/final/chalet_dbc.odb
+	$(call flow_run,$(ROOT)/scripts/write_sdf.tcl,SDF_DB=$< SDF_SPEF=$(FLOW_BUILD)/final/chalet_dbc.spef SDF_OUT=$(CONTROLLER_GATES),write_sdf)
+	status=0; for corner in slow fast; do \
+	  echo "controller-gates: $$corner corner"; \
+	  FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(CONTROLLER_GATES)/$$corner bash $(ROOT)/tests/controller/run.sh --se-low-ns "10 40" \
+	    --netlist $(CONTROLLER_GATES)/chalet_dbc.v --sdf $(CONTROLLER_GATES)/chalet_dbc_$$corner.sdf || status=1; \
+	done; exit $$status
+
 xcheck:
 	bash tests/x_check/run.sh
 
@@ -46,12 +57,16 @@ vectors:
 # SIGN-OFF
 # Every stage to GDS, the own checks that need the layout, then the whole
 # sign-off run.
-signoff: flow-gds flow-views flow-scan-shift flow-final-clocks check-vt controller xcheck
+signoff: flow-gds flow-views flow-scan-shift flow-final-clocks check-vt check-scan-domains controller controller-gates xcheck
 	signoff run signoff/chalet_dbc.toml -j $(SIGNOFF_JOBS)
 
 check-vt: $(FLOW_BUILD)/final/chalet_dbc.odb
 	CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_vt.tcl > $(FLOW_BUILD)/check_vt.log 2>&1 || { cat $(FLOW_BUILD)/check_vt.log; exit 1; }
 	grep "^VT\|^CHECK_VT" $(FLOW_BUILD)/check_vt.log
+
+check-scan-domains: $(FLOW_BUILD)/final/chalet_dbc.odb
+	CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_scan_domains.tcl > $(FLOW_BUILD)/check_scan_domains.log 2>&1 || { cat $(FLOW_BUILD)/check_scan_domains.log; exit 1; }
+	grep "^SCAN\|^UNSCANNED\|^CHECK_SCAN_DOMAINS" $(FLOW_BUILD)/check_scan_domains.log
 
 clean:
 	rm -rf build/chalet_dbc build/signoff build/model build/controller

@@ -5,9 +5,15 @@ flow_settings $constraints_dir/chalet_dbc_func.sdc
 set_propagated_clock [all_clocks]
 
 # FILL
-# Decaps first, then fillers in the gaps that remain.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                  DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps first, then fillers in the gaps that remain, in each Vt flavour,
+# since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -67,6 +67,8 @@ $(FLOW_BUILD)/stamps/route: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(SDC_FUNC))
 $(FLOW_BUILD)/stamps/droute: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/droute.tcl)
+$(FLOW_BUILD)/stamps/eco: flow-always
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/final: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(SDC_FUNC))
 $(FLOW_BUILD)/stamps/views: flow-always
@@ -115,8 +117,15 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/route
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/groute.odb $(FLOW_BUILD)/stamps/droute
 	$(call flow_run,$(FLOW_DIR)/droute.tcl,,droute)
 
-$(FLOW_BUILD)/final/chalet_dbc.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/stamps/final
-	$(call flow_run,$(FLOW_DIR)/final.tcl,FINAL_IN=routed.odb,final)
+# The last violations are repaired on the routed database in func, with
+# parasitics extracted from its wires, and only the changed nets are routed
+# again.
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/stamps/eco
+	$(call flow_run,$(FLOW_DIR)/extract.tcl,EXTRACT_IN=routed.odb EXTRACT_OUT=routed.spef,extract_routed)
+	$(call flow_run,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_IN=routed.odb ECO_SPEF=routed.spef ECO_OUT=eco.odb,eco_func)
+
+$(FLOW_BUILD)/final/chalet_dbc.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/stamps/final
+	$(call flow_run,$(FLOW_DIR)/final.tcl,FINAL_IN=eco.odb,final)
 
 # The GDS is streamed by the flow's own KLayout step from the final DEF, with
 # the views of all three Vt flavours. The SRAM macros have no layout of their
@@ -181,7 +190,7 @@ $(FLOW_BUILD)/final_clocks.ok: $(FLOW_BUILD)/final/chalet_dbc.odb $(FLOW_BUILD)/
 	touch $@
 
 .PHONY: flow-synth flow-place flow-repair flow-ci flow-stitch flow-scan-shift flow-cts flow-clocks flow-route \
-        flow-droute flow-final flow-gds flow-final-clocks flow-views
+        flow-droute flow-eco flow-final flow-gds flow-final-clocks flow-views
 flow-synth: $(FLOW_BUILD)/synth.v
 flow-place: $(FLOW_BUILD)/placed.odb
 flow-repair: $(FLOW_BUILD)/repaired.odb
@@ -192,6 +201,7 @@ flow-cts: $(FLOW_BUILD)/cts.odb
 flow-clocks: $(FLOW_BUILD)/clocks.ok
 flow-route: $(FLOW_BUILD)/groute.odb
 flow-droute: $(FLOW_BUILD)/routed.odb
+flow-eco: $(FLOW_BUILD)/eco.odb
 flow-final: $(FLOW_BUILD)/final/chalet_dbc.odb
 flow-gds: $(FLOW_BUILD)/final/chalet_dbc.gds
 flow-final-clocks: $(FLOW_BUILD)/final_clocks.ok

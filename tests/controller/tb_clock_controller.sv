@@ -4,6 +4,7 @@
 module clock_pulse_checker #(
   parameter string NAME = "clock"
 ) (
+  input logic pll_clock,
   input logic root_clock
 );
 
@@ -25,6 +26,8 @@ module clock_pulse_checker #(
   real    min_low;
   bit     seen_rise;
   bit     seen_fall;
+  real    last_pll_rise;
+  real    delay;             // PLL edge to root edge in func
 
   initial begin
     errors = 0;
@@ -36,6 +39,7 @@ module clock_pulse_checker #(
     min_high = 1.0e9;
     max_high = 0.0;
     min_low = 1.0e9;
+    delay = -1.0;
   end
 
   function automatic bit near(real value, real target);
@@ -61,6 +65,18 @@ module clock_pulse_checker #(
       $display("ERROR %s capture %0d at %.3f ns: %0d pulses, expected %0d", NAME, captures, $realtime, window_pulses, expected);
     end
   endtask
+
+  // PLL TO ROOT DELAY
+  // Without delays both edges fall in one time step, and the PLL edge may
+  // not be recorded yet. The whole period that this adds is taken off.
+  always @(posedge pll_clock) last_pll_rise = $realtime;
+
+  always @(posedge root_clock) begin
+    if (checking && !test_phase && seen_rise) begin
+      delay = $realtime - last_pll_rise;
+      if (delay > 0.99 * pll_period) delay = delay - pll_period;
+    end
+  end
 
   always @(posedge root_clock) begin
     if (checking) begin
@@ -169,8 +185,8 @@ module tb_clock_controller;
   );
 `endif
 
-  clock_pulse_checker #(.NAME("tclk")) tclk_check (.root_clock(tclk_root));
-  clock_pulse_checker #(.NAME("pclk")) pclk_check (.root_clock(pclk_root));
+  clock_pulse_checker #(.NAME("tclk")) tclk_check (.pll_clock(tclk_pll), .root_clock(tclk_root));
+  clock_pulse_checker #(.NAME("pclk")) pclk_check (.pll_clock(pclk_pll), .root_clock(pclk_root));
 
   // SETTINGS
   initial begin
@@ -262,10 +278,12 @@ module tb_clock_controller;
     shift_pulses(3);
 
     failures += tclk_check.errors + pclk_check.errors;
-    $display("RESULT tclk period %.4f ns, window %.1f ns, %0d captures of %0d pulses, high %.4f to %.4f ns, lowest low %.4f ns",
-             tclk_period, se_low, tclk_check.captures, tclk_check.expected, tclk_check.min_high, tclk_check.max_high, tclk_check.min_low);
-    $display("RESULT pclk period %.4f ns, window %.1f ns, %0d captures of %0d pulses, high %.4f to %.4f ns, lowest low %.4f ns",
-             pclk_period, se_low, pclk_check.captures, pclk_check.expected, pclk_check.min_high, pclk_check.max_high, pclk_check.min_low);
+    $display("RESULT tclk period %.4f ns, window %.1f ns, %0d captures of %0d pulses, high %.4f to %.4f ns, lowest low %.4f ns, delay %.4f ns",
+             tclk_period, se_low, tclk_check.captures, tclk_check.expected, tclk_check.min_high, tclk_check.max_high, tclk_check.min_low,
+             tclk_check.delay);
+    $display("RESULT pclk period %.4f ns, window %.1f ns, %0d captures of %0d pulses, high %.4f to %.4f ns, lowest low %.4f ns, delay %.4f ns",
+             pclk_period, se_low, pclk_check.captures, pclk_check.expected, pclk_check.min_high, pclk_check.max_high, pclk_check.min_low,
+             pclk_check.delay);
     if (failures == 0 && tclk_check.captures == capture_count && pclk_check.captures == capture_count) begin
       $display("PASS");
     end else begin

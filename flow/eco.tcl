@@ -1,0 +1,71 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build_dir/$::env(ECO_IN)
+set mode $::env(ECO_MODE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+flow_settings $constraints_dir/chalet_dbc_$mode.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PARASITICS
+# Extracted from the routed wires by a session of its own, because
+# extraction here would drop the router's patches, and read at both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$::env(ECO_SPEF)
+}
+flow_report eco_${mode}_before
+
+# PLACEMENT BEFORE THE EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+foreach family {A B C F H I M N O X} {
+  unset_dont_use ${family}*_ASAP7_75t_SL
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+global_connect
+
+# WIRES OF CHANGED CELLS
+# A net whose pin was added, resized or moved loses its detailed wires, so
+# that the router draws it again.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO $mode cells changed $changed nets rerouted [dict size $nets]"
+
+# ROUTE
+global_route -end_incremental -verbose
+detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt \
+  -save_guide_updates -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "ECO $mode route violations $violations"
+write_db $build_dir/$::env(ECO_OUT)
+if {$violations > 0} {
+  error "the ECO route left $violations violations, see eco_${mode}_drc.rpt"
+}
