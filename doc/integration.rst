@@ -112,7 +112,8 @@ The tester must:
 - shift the 24 chains on sclk at up to 100 MHz, with the chain domains as listed in the interface note,
 - hold sclk low whenever ``scan_enable`` changes,
 - keep ``scan_enable`` low for at least 40 ns per capture, which covers the pclk pulse sequence,
-- keep tclk and pclk running in shift and capture.
+- keep tclk and pclk running in shift and capture,
+- hold the three reset pins steady through shift and capture, since in ``test_mode`` they reach the domains' flops directly.
 
 The scan flops drive QN only, so the data is inverted once at every flop. Patterns must follow the inversion count of each chain in the chain report.
 

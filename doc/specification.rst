@@ -43,6 +43,7 @@ The test protocol must:
 
 - hold ``sclk`` low whenever ``scan_enable`` changes, so the shift mux only switches between two low inputs,
 - keep ``scan_enable`` low for at least 40 ns per capture, which covers the pclk sequence (2 + 4 + 2 cycles, 25.6 ns),
+- hold each reset pin steady through shift and capture, because in ``test_mode`` the pins reach the domains' flops directly,
 - change ``test_mode`` only while every domain is in reset.
 
 The latest arrival of ``scan_enable`` at any scan-enable pin must be under three tclk periods (2.67 ns), so every SE pin has settled before the first capture pulse. A project script reports it after the clock tree.

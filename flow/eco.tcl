@@ -15,10 +15,23 @@ foreach corner {slow fast} {
 }
 flow_report eco_${mode}_before
 
-# PLACEMENT BEFORE THE EDITS
+# PLACEMENT AND CONNECTIONS BEFORE THE EDITS
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 # REPAIR
@@ -26,6 +39,45 @@ foreach family {A B C F H I M N O X} {
   unset_dont_use ${family}*_ASAP7_75t_SL
 }
 global_route -start_incremental
+
+# TIE CELLS
+# Synthesis left one tie cell driving up to 200 inputs, with a slew near
+# 2 ns at sign-off. Each load gets a tie cell of its own beside it.
+foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 1.0 $port
+}
+
+# PORT BUFFERS
+# Ports that reach logic directly: the scan inputs, stitched after the port
+# buffers were placed, and any other input whose loads are not all buffers.
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set buffer_cell BUFx4_ASAP7_75t_L
+  if {[$net getSigType] eq "CLOCK"} {
+    set buffer_cell BUFx12f_ASAP7_75t_SL
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name eco_port_buffer_$index \
+    -net_name eco_port_net_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "ECO port buffer on [$bterm getName] ($buffer_cell)"
+  incr index
+}
+
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 detailed_placement
@@ -33,10 +85,19 @@ check_placement -verbose
 global_connect
 
 # WIRES OF CHANGED CELLS
-# A net whose pin was added, resized or moved loses its detailed wires, so
-# that the router draws it again.
+# A net whose pin was added, resized or moved, or whose pins changed, loses
+# its detailed wires, so that the router draws it again.
 set changed 0
 set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]

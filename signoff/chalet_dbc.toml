@@ -65,3 +65,82 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tclk_reset_n", "pclk_reset_n", "aclk_reset_n"]
+reason = "Each reset pin clears the two flops of its domain's reset synchronizer asynchronously and is released through them."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_clock_reset.tclk_reset_sync.stage2_q", "u_clock_reset.pclk_reset_sync.stage2_q", "u_clock_reset.aclk_reset_sync.stage2_q"]
+reason = "Each synchronized reset reaches the other domains only through their two-flop reset views."
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["tclk_reset_n", "pclk_reset_n", "aclk_reset_n"]
+reason = "In test_mode each reset pin replaces its synchronizer output and resets its domain synchronously. The test protocol holds every reset pin steady through shift and capture."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.apply_request_q", "u_config_cdc.apply_tclk_ack_q", "u_config_cdc.apply_pclk_ack_q"]
+reason = "The APPLY request level enters two-flop synchronizers on tclk and pclk, and each acknowledge returns through one on aclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.command_request_q", "u_config_cdc.command_ack_q"]
+reason = "The COMMAND request level enters a two-flop synchronizer on tclk, and its acknowledge returns through one on aclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.tclk_sample_request_q", "u_config_cdc.tclk_sample_ack_q", "u_config_cdc.pclk_sample_request_q", "u_config_cdc.pclk_sample_ack_q"]
+reason = "The status sample requests enter two-flop synchronizers on tclk and pclk, and their acknowledges return through ones on aclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trace_path.u_packet_writer.slot_full", "u_protocol.bulk_in.slot_busy", "u_protocol.bulk_in.slot_done"]
+reason = "The slot full levels enter two-flop synchronizers on pclk, and the busy and done levels return through ones on tclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_protocol.bulk_out.cmd_wr_gray", "u_command_path.reader.cmd_rd_gray", "u_command_path.reader.read_q[6]", "u_command_path.reader.cmd_rd_ready"]
+reason = "The Gray command buffer pointers and the reader's ready level enter two-flop synchronizers. The top read pointer bit leaves from read_q[6] because synthesis merged it with the equal Gray bit."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.capture_enable", "u_apb_regs.trigger_enable", "u_apb_regs.watermark", "u_apb_regs.flush_interval", "u_apb_regs.restart_interval", "u_apb_regs.lane_id"]
+reason = "Configuration writes stall while an APPLY is in flight. The tclk shadows load once when the synchronized request rises, and follow the aclk registers while tclk and aclk are both in reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.link_enable", "u_apb_regs.usb_id", "u_apb_regs.link_tick"]
+reason = "Configuration writes stall while an APPLY is in flight. The pclk shadows load once when the synchronized request rises, and follow the aclk registers while pclk and aclk are both in reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.command_rearm_q", "u_config_cdc.command_flush_q", "u_config_cdc.command_restart_q"]
+reason = "The COMMAND bits are held from the request until its acknowledge returns. tclk takes them only in the cycle after the synchronized request rises."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_capturing", "u_config_cdc.status_triggered", "u_config_cdc.status_trigger_no_room", "u_config_cdc.status_dap_busy", "u_config_cdc.status_occupancy", "u_config_cdc.status_frames", "u_config_cdc.status_commands"]
+reason = "tclk status is sampled when the synchronized request rises and held until the next request. aclk loads it while the synchronized acknowledge is high and the request still stands."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_link_u0", "u_config_cdc.status_ltssm_state", "u_config_cdc.status_configured", "u_config_cdc.status_in_packets", "u_config_cdc.status_retries", "u_config_cdc.status_recoveries"]
+reason = "pclk status is sampled when the synchronized request rises and held until the next request. aclk loads it while the synchronized acknowledge is high and the request still stands."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trace_path.u_packet_writer.slot_length"]
+reason = "A slot length changes only at its handover, while full is low. pclk reads it only for a slot whose synchronized full is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_protocol.bulk_out.cmd_end0", "u_protocol.bulk_out.cmd_end1"]
+reason = "An end pointer is written at its packet's commit, before the Gray write pointer steps, and kept until tclk has read that packet. The reader loads it only when the synchronized write pointer shows the packet."
