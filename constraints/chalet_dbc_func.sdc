@@ -47,10 +47,6 @@ set_input_delay {*}$aclk_edge -max 2500 $north_inputs
 set_output_delay {*}$aclk_edge -min 0 $north_outputs
 set_output_delay {*}$aclk_edge -max 2500 $north_outputs
 
-# SCAN PORTS
-# The tester drives scan_in and strobes scan_out only while shifting.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # The reset pins are asserted asynchronously. Each is bounded by its own
@@ -67,3 +63,39 @@ foreach {port clock bound} {
 }
 
 source [file join [file dirname [info script]] chalet_dbc_crossings.tcl]
+
+# SCAN PORTS
+# The tester drives scan_in and strobes scan_out only while shifting. The
+# delays give the ports a reference clock, each scan_out that of the domain
+# of its chain's last flop. scan_in reaches no flop here, because
+# scan_enable is low.
+set_input_delay {*}$tclk_edge 0 [get_ports scan_in*]
+set scan_out_edges [dict create]
+foreach {registers edge} [list $tclk_registers $tclk_edge $pclk_registers $pclk_edge $aclk_registers $aclk_edge] {
+  foreach register $registers {
+    dict set scan_out_edges [get_full_name $register] $edge
+  }
+}
+foreach port [get_ports scan_out*] {
+  set edge ""
+  set net [get_nets [get_full_name $port]]
+  while {$edge eq ""} {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set inputs [get_pins -quiet -of_objects $driver -filter "direction == input"]
+    if {[dict exists $scan_out_edges [get_full_name $driver]]} {
+      set edge [dict get $scan_out_edges [get_full_name $driver]]
+    } elseif {![llength $inputs]} {
+      # Tied low until the chains are stitched.
+      set edge $tclk_edge
+    } elseif {[llength $inputs] == 1} {
+      set net [get_nets -of_objects $inputs]
+    } else {
+      error "[get_full_name $port] is driven through [get_full_name $driver], not a register or a buffer"
+    }
+  }
+  set_output_delay {*}$edge 0 $port
+}
+
+# The paths from each chain's last flop to scan_out are not timed here,
+# because the tester strobes scan_out only in shift.
+set_false_path -to [get_ports scan_out*]

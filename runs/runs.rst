@@ -133,6 +133,42 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - 0
      - 66%
+   * - 7
+     - same, final stage without the ECO
+     - sign-off (extracted, SS)
+     - 61,734
+     - -28.5 / -69.9 (func)
+     - -8.3 (shift, FF)
+     - n/a
+     - 0 (router), DRC pass
+     - 67%
+   * - 8
+     - RTL of 302d1c3, placement density 0.65
+     - placement
+     - 57,758 (synthesis)
+     - -337.5 / -53,453.0
+     - -11.6
+     - n/a
+     - n/a
+     - 54.3%
+   * - 8
+     - same, placement density 0.72 (07b009f)
+     - placement
+     - 57,758 (synthesis)
+     - +17.7 / 0
+     - -12.1
+     - n/a
+     - n/a
+     - 54.3%
+   * - 8
+     - same
+     - global route with repair
+     - 66,137
+     - +6.4 / 0 (func)
+     - +9.6
+     - 0
+     - n/a
+     - 67%
 
 Records:
 
@@ -141,6 +177,8 @@ Records:
 - DAP handshake: run 4, the DAP packet counter taken off the input budget.
 - First clock tree: run 6, scan stitching, the shift simulation, the first clock tree and global route.
 - SLVT clock trees and detailed route: run 7, the tree buffer, repair in each mode and the first detailed route.
+- First whole sign-off run: run 7's final database judged by every check.
+- Placement density: run 8, the placer's divergence at a density of 0.65.
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
