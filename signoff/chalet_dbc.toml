@@ -61,6 +61,15 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# scan_in drives no flop in func and capture, where scan_enable is low, and
+# takes a zero budget against tclk there only to have a reference clock.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
