@@ -35,4 +35,6 @@ What failed, by class:
 - Gatesim and rtl: the netlists predate the PENDING_HP fix, so ``link_errors`` fails on them and the netlist differs from the RTL in the link transmitter. The rtl check also left 318 netlist registers without a partner, which needs a look on a netlist of the current RTL.
 - Record: no ``runs/signoff.csv`` yet.
 
+With the new crossing entries and scan port delays, ``signoff --only constrained,exceptions,sdc,crossings`` on the same database passed constrained (26 of 26), exceptions (3 of 3) and crossings (19 of 19), and failed sdc only for ``scan_in`` in func and capture, which had no budget in the configuration. The configuration now gives it a zero budget there, and an early run on run 8's placement passes sdc (32 of 32).
+
 The ECO stage now splits the tie cell's fan-out, buffers the bare ports, runs ``repair_design`` and then repairs setup and hold. Every remaining miss stands in ``signoff/pending`` with its figure. Run 8, on the current RTL, has the ECO stage in its chain but has not yet reached a final database.

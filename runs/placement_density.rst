@@ -20,4 +20,4 @@ density 0.65, stop at 0.15  372       295,858   +7.2            -12.1
 density 0.72                398       279,175   +17.7           -12.1
 =========================== ========= ========= =============== ==============
 
-The flow now places at 0.72, and run 8 went on from that placement. After the clock tree tclk stood at -3.9 ps in func, and after global route with repair at +6.4 ps with no overflow and hold at +9.6 ps. Its detailed route was still running when this record was written.
+The flow now places at 0.72, and run 8 went on from that placement. After the clock tree tclk stood at -3.9 ps in func, and after global route with repair at +6.4 ps with no overflow and hold at +9.6 ps. Its detailed route ended with no violations.

@@ -169,6 +169,15 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - n/a
      - 67%
+   * - 8
+     - same
+     - detailed route
+     - 66,137
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 67%
 
 Records:
 
@@ -182,4 +191,4 @@ Records:
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
-The layout picture ``placed.png`` is run 4 after placement repair, drawn by ``scripts/layout_picture.py``.
+The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 7's final database, both drawn by ``scripts/layout_picture.py``.

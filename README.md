@@ -8,7 +8,7 @@ The picture is run 7's final database, routed and filled, from the run table in 
 
 ## Status
 
-The design is not signed off. The first whole sign-off run (run 7, RTL of 8550d11, final stage without the ECO) passed 20 checks and failed 9, and each miss stands in `signoff/pending`. The RTL of this commit differs from run 7's only in the link transmitter's PENDING_HP timer (302d1c3). Run 8 takes that RTL through the current flow and had reached detailed routing when this README was written. Bench, coverage and mutant figures come from `signoff run --only` on the RTL and bench of 302d1c3. The RTL is not yet frozen.
+The design is not signed off. The first whole sign-off run (run 7, RTL of 8550d11, final stage without the ECO) passed 20 checks and failed 9, and each miss stands in `signoff/pending`. The RTL of this commit differs from run 7's only in the link transmitter's PENDING_HP timer (302d1c3). Run 8 takes that RTL through the current flow. Its detailed route ended with no violations, and its ECO stage was running when this README was written. Bench, coverage and mutant figures come from `signoff run --only` on the RTL and bench of 302d1c3. The RTL is not yet frozen.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Closed:
 Open:
 
 - Sign-off misses of run 7, each in `signoff/pending`: setup at SS (-28.5 ps), hold in shift at FF (-8.3 ps), slew behind one tie cell with 198 loads, ten ports with no buffer, six controller registers with no buffer ahead of them and one clock pin at 64.7 ps of slew, and `gatesim` and `rtl` on netlists older than the RTL. The ECO stage now repairs the first four classes, but it has not yet reached a final database: its first attempt crashed after extracting in the same session, and its second was stopped for time.
-- The constrained and exceptions misses of run 7 (scan ports in func and capture) are fixed in the SDCs. `signoff --only crossings` passes on run 7 with them, and the rest of the fix has not yet been seen in a sign-off run.
+- The constrained and exceptions misses of run 7 (scan ports in func and capture) are fixed in the SDCs. On run 7's final database `constrained` (26 of 26), `exceptions` (3 of 3) and `crossings` (19 of 19) then passed, and `sdc` failed only for `scan_in`, which `signoff/chalet_dbc.toml` now gives a zero budget in func and capture. That last change has passed an early run on run 8's placement, not yet a run on a final database.
 - The rtl check of run 7 left 318 netlist registers without a partner; a netlist of the current RTL has to show whether that is more than the RTL difference.
 - `runs/signoff.csv` is not written, and RTL freeze is not declared.
 - The clock report covers SS and FF, not TT. The shift simulation covers the stitched netlist before the tree only, and `make controller-gates` has not run on a final database.
