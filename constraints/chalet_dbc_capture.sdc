@@ -70,24 +70,62 @@ source [file join [file dirname [info script]] chalet_dbc_crossings.tcl]
 
 # SCAN PORTS
 # The tester drives scan_in and strobes scan_out only while shifting. The
-# delays give the ports a reference clock, each scan_out that of the domain
-# of its chain's last flop. scan_in reaches no flop here, because
-# scan_enable is low.
-set_input_delay {*}$tclk_edge 0 [get_ports scan_in*]
-set scan_out_edges [dict create]
+# delays give each port the reference clock of its chain's domain: scan_in
+# that of the chain's first flop, scan_out that of its last. The SI pins
+# keep their setup and hold checks with scan_enable low, so a scan_in
+# timed against another domain's clock would make a path between domains
+# that the chain does not have.
+set scan_edges [dict create]
 foreach {registers edge} [list $tclk_registers $tclk_edge $pclk_registers $pclk_edge $aclk_registers $sclk_edge] {
   foreach register $registers {
-    dict set scan_out_edges [get_full_name $register] $edge
+    dict set scan_edges [get_full_name $register] $edge
   }
 }
+
+# The domain of the first register found forward from a scan_in port,
+# through buffers. A port that reaches no register yet, before the chains
+# are stitched, takes tclk.
+proc dbc_scan_in_edge {port scan_edges default_edge} {
+  set edges {}
+  set nets [get_nets -quiet [get_full_name $port]]
+  while {[llength $nets]} {
+    set next_nets {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[dict exists $scan_edges [get_full_name $cell]]} {
+          lappend edges [dict get $scan_edges [get_full_name $cell]]
+        } elseif {[llength $outputs] == 1 && [llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 1} {
+          lappend next_nets {*}[get_nets -quiet -of_objects $outputs]
+        } else {
+          error "[get_full_name $port] reaches [get_full_name $pin], not a register or a buffer"
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  set edges [lsort -unique $edges]
+  if {![llength $edges]} {
+    return $default_edge
+  }
+  if {[llength $edges] > 1} {
+    error "[get_full_name $port] reaches registers of more than one domain"
+  }
+  return [lindex $edges 0]
+}
+foreach port [get_ports scan_in*] {
+  set_input_delay {*}[dbc_scan_in_edge $port $scan_edges $tclk_edge] 0 $port
+}
+
 foreach port [get_ports scan_out*] {
   set edge ""
   set net [get_nets [get_full_name $port]]
   while {$edge eq ""} {
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set inputs [get_pins -quiet -of_objects $driver -filter "direction == input"]
-    if {[dict exists $scan_out_edges [get_full_name $driver]]} {
-      set edge [dict get $scan_out_edges [get_full_name $driver]]
+    if {[dict exists $scan_edges [get_full_name $driver]]} {
+      set edge [dict get $scan_edges [get_full_name $driver]]
     } elseif {![llength $inputs]} {
       # Tied low until the chains are stitched.
       set edge $tclk_edge

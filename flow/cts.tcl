@@ -97,6 +97,15 @@ foreach inst [$block getInsts] {
 }
 
 unset_dont_use $clock_buffer
+
+# TIE CELLS AND PORT BUFFERS
+# The clock ports get a buffer each, so that the controller registers and
+# muxes on the port nets are clocked through a buffer, not by the port's
+# driver. The tie cells are split here, where legalization follows.
+source $::env(FLOW_DIR)/ports_ties.tcl
+flow_split_ties
+flow_buffer_ports cts
+
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -clk_nets [lmap root [dict values $roots] {$root getName}] \
   -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \

@@ -40,42 +40,11 @@ foreach family {A B C F H I M N O X} {
 }
 global_route -start_incremental
 
-# TIE CELLS
-# Synthesis left one tie cell driving up to 200 inputs, with a slew near
-# 2 ns at sign-off. Each load gets a tie cell of its own beside it.
-foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
-  repair_tie_fanout -separation 1.0 $port
-}
-
-# PORT BUFFERS
-# Ports that reach logic directly: the scan inputs, stitched after the port
-# buffers were placed, and any other input whose loads are not all buffers.
-set index 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set direct 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
-    }
-  }
-  if {!$direct} {
-    continue
-  }
-  set buffer_cell BUFx4_ASAP7_75t_L
-  if {[$net getSigType] eq "CLOCK"} {
-    set buffer_cell BUFx12f_ASAP7_75t_SL
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name eco_port_buffer_$index \
-    -net_name eco_port_net_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "ECO port buffer on [$bterm getName] ($buffer_cell)"
-  incr index
-}
+# TIE CELLS AND PORT BUFFERS
+# Both were done before the tree; here they catch a load that a repair added.
+source $::env(FLOW_DIR)/ports_ties.tcl
+flow_split_ties
+flow_buffer_ports eco
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100

@@ -60,7 +60,7 @@ $(FLOW_BUILD)/stamps/stitch: flow-always
 $(FLOW_BUILD)/stamps/scan_shift: flow-always
 	@$(call flow_stamp,$(FLOW_ROOT)/tests/scan/run.sh $(FLOW_ROOT)/tests/scan/tb_scan_shift.sv $(FLOW_ROOT)/models/*.v)
 $(FLOW_BUILD)/stamps/cts: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold.tcl $(SDC_MODES))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/ports_ties.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/clocks: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_ROOT)/scripts/clock_report.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/route: flow-always
@@ -68,7 +68,7 @@ $(FLOW_BUILD)/stamps/route: flow-always
 $(FLOW_BUILD)/stamps/droute: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/droute.tcl)
 $(FLOW_BUILD)/stamps/eco: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_MODES))
+	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/ports_ties.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/final: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(SDC_FUNC))
 $(FLOW_BUILD)/stamps/views: flow-always
@@ -176,6 +176,16 @@ $(FLOW_BUILD)/scan_shift.ok: $(FLOW_BUILD)/stitched.odb $(FLOW_BUILD)/stamps/sca
 	tail -2 $(FLOW_BUILD)/scan_shift.log
 	touch $@
 
+# The same shift through the final netlist, with the clock trees, the hold
+# buffers on the scan paths and the ECO's cells.
+$(FLOW_BUILD)/final_scan_shift.ok: $(FLOW_BUILD)/final/chalet_dbc.odb $(FLOW_BUILD)/stamps/scan_shift
+	rm -f $@
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) BUILD_DIR=$(FLOW_BUILD)/final_scan_shift \
+	  bash $(FLOW_ROOT)/tests/scan/run.sh --netlist $(FLOW_BUILD)/final/chalet_dbc.v \
+	  > $(FLOW_BUILD)/final_scan_shift.log 2>&1 || { tail -30 $(FLOW_BUILD)/final_scan_shift.log; exit 1; }
+	tail -2 $(FLOW_BUILD)/final_scan_shift.log
+	touch $@
+
 $(FLOW_BUILD)/clocks.ok: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/clocks
 	rm -f $@
 	$(call flow_run,$(FLOW_ROOT)/scripts/clock_report.tcl,CLOCK_DB=$(FLOW_BUILD)/cts.odb,clock_report)
@@ -190,7 +200,7 @@ $(FLOW_BUILD)/final_clocks.ok: $(FLOW_BUILD)/final/chalet_dbc.odb $(FLOW_BUILD)/
 	touch $@
 
 .PHONY: flow-synth flow-place flow-repair flow-ci flow-stitch flow-scan-shift flow-cts flow-clocks flow-route \
-        flow-droute flow-eco flow-final flow-gds flow-final-clocks flow-views
+        flow-droute flow-eco flow-final flow-gds flow-final-clocks flow-final-scan-shift flow-views
 flow-synth: $(FLOW_BUILD)/synth.v
 flow-place: $(FLOW_BUILD)/placed.odb
 flow-repair: $(FLOW_BUILD)/repaired.odb
@@ -205,4 +215,5 @@ flow-eco: $(FLOW_BUILD)/eco.odb
 flow-final: $(FLOW_BUILD)/final/chalet_dbc.odb
 flow-gds: $(FLOW_BUILD)/final/chalet_dbc.gds
 flow-final-clocks: $(FLOW_BUILD)/final_clocks.ok
+flow-final-scan-shift: $(FLOW_BUILD)/final_scan_shift.ok
 flow-views: $(FLOW_BUILD)/views.ok

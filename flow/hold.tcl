@@ -15,7 +15,10 @@ flow_report ${mode}_before
 foreach family {A B C F H I M N O X} {
   unset_dont_use ${family}*_ASAP7_75t_SL
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# Shift takes a wider margin: on run 7 sign-off read its scan-input hold
+# 18 ps below this session's figure.
+set hold_margin [expr {$mode eq "shift" ? 20 : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # LEGALIZATION
 detailed_placement

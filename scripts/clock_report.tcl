@@ -1,5 +1,5 @@
 set modes {func capture}
-set corners {slow fast}
+set corners {slow typical fast}
 set insertion_limit 350.0
 set skew_limit 80.0
 set scan_enable_limit [expr {3 * 888.8}]
@@ -48,9 +48,11 @@ proc late_arrivals {pin_name clock transitions kind} {
     set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp $pattern [$path tag] -> corner name edge]} {
+      if {![regexp $pattern [$path tag] -> tag_corner name edge]} {
         continue
       }
+      # One corner is loaded in a session; the tag names it "default".
+      set corner $::session_corner
       if {$name ne $clock || $edge ne "^"} {
         continue
       }
@@ -65,25 +67,41 @@ proc late_arrivals {pin_name clock transitions kind} {
 }
 
 if {[info exists ::env(CLOCK_MODE)]} {
-  # ONE MODE
+  # ONE MODE AT ONE CORNER
+  # With several corners in one session, a clock's latency can mix them, so
+  # each corner has a session of its own, with that corner's libraries alone.
   # The mode's own SDC is read as after the tree, so every clock is
   # propagated and the port budgets follow the registers.
-  source $::env(FLOW_DIR)/setup.tcl
   set mode $::env(CLOCK_MODE)
+  set ::session_corner $::env(CLOCK_CORNER)
+  set corners [list $::session_corner]
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  set_thread_count $::env(FLOW_THREADS)
+  set process [dict get {slow SS typical TT fast FF} $::session_corner]
+  source $platform_dir/liberty_suppressions.tcl
+  foreach vt {RVT LVT SLVT} {
+    foreach file [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                    OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                    SEQ_${vt}_${process}_nldm_220123.lib] {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
   read_db $::env(CLOCK_DB)
   set block [ord::get_db_block]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
-  flow_settings $constraints_dir/chalet_dbc_$mode.sdc
+  read_sdc $::env(FLOW_ROOT)/constraints/chalet_dbc_$mode.sdc
   set_propagated_clock [all_clocks]
   if {[info exists ::env(CLOCK_SPEF)]} {
-    foreach corner $corners {
-      read_spef -corner $corner $::env(CLOCK_SPEF)
-    }
+    read_spef $::env(CLOCK_SPEF)
   } else {
     estimate_parasitics -placement
   }
   sta::worst_slack_cmd max
-  flow_report $mode
 
   foreach {clock mux} {
     tclk u_clock_reset.tclk_controller.mode_mux.and_or
@@ -155,42 +173,36 @@ if {[info exists ::env(CLOCK_MODE)]} {
   exit 0
 }
 
-# ALL MODES
+# ALL MODES AND CORNERS
 # Each mode is measured in a session of its own, because the SDCs of two
-# modes can't be read into one.
+# modes can't be read into one, and each corner too.
 set results [dict create]
-set timing {}
 set failures {}
 foreach mode $modes {
-  set status [catch {exec env CLOCK_MODE=$mode openroad -no_init -no_splash -exit \
-                       -threads $::env(FLOW_THREADS) [info script] 2>@1} output]
-  set file [open $::env(FLOW_BUILD)/clock_report_$mode.log w]
-  puts $file $output
-  close $file
-  if {$status} {
-    lappend failures "$mode session failed, see clock_report_$mode.log"
-  }
-  foreach line [split $output "\n"] {
-    if {[string match "TIMING *" $line]} {
-      lappend timing $line
+  foreach corner $corners {
+    set status [catch {exec env CLOCK_MODE=$mode CLOCK_CORNER=$corner openroad -no_init -no_splash -exit \
+                         -threads $::env(FLOW_THREADS) [info script] 2>@1} output]
+    set file [open $::env(FLOW_BUILD)/clock_report_${mode}_$corner.log w]
+    puts $file $output
+    close $file
+    if {$status} {
+      lappend failures "$mode session at $corner failed, see clock_report_${mode}_$corner.log"
     }
-    set fields [split $line " "]
-    if {[lindex $fields 0] eq "MEASURE" && [llength $fields] == 9} {
-      lassign [lrange $fields 1 end] measured clock corner sinks latest skew latest_pin
-      dict set results $measured $clock $corner [list $sinks $latest $skew $latest_pin]
-    } elseif {[lindex $fields 0] eq "MEASURE_SE" && [llength $fields] == 5} {
-      lassign [lrange $fields 1 end] corner count latest pin
-      dict set results scan_enable $corner [list $count $latest $pin]
+    foreach line [split $output "\n"] {
+      set fields [split $line " "]
+      if {[lindex $fields 0] eq "MEASURE" && [llength $fields] == 9} {
+        lassign [lrange $fields 1 end] measured clock measured_corner sinks latest skew latest_pin
+        dict set results $measured $clock $measured_corner [list $sinks $latest $skew $latest_pin]
+      } elseif {[lindex $fields 0] eq "MEASURE_SE" && [llength $fields] == 5} {
+        lassign [lrange $fields 1 end] measured_corner count latest pin
+        dict set results scan_enable $measured_corner [list $count $latest $pin]
+      }
     }
   }
 }
 
 # JUDGEMENT
-# A figure that is missing counts as a miss. Slack in each mode is shown
-# beside the clock figures but not judged here.
-foreach line $timing {
-  puts $line
-}
+# A figure that is missing counts as a miss.
 foreach mode $modes {
   foreach clock {tclk pclk} {
     foreach corner $corners {

@@ -62,7 +62,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # scan_in drives no flop in func and capture, where scan_enable is low, and
-# takes a zero budget against tclk there only to have a reference clock.
+# takes a zero budget there against the clock of its chain's first flop, only
+# to have a reference clock.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture"]
