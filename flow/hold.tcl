@@ -15,10 +15,12 @@ flow_report ${mode}_before
 foreach family {A B C F H I M N O X} {
   unset_dont_use ${family}*_ASAP7_75t_SL
 }
-# Shift takes a wider margin: on run 7 sign-off read its scan-input hold
-# 18 ps below this session's figure.
-set hold_margin [expr {$mode eq "shift" ? 20 : 10}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# Capture also repairs setup, because sign-off times it with the capture
+# gate and shift mux in the tree's path, and the func repair doesn't see it.
+if {$mode eq "capture"} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # LEGALIZATION
 detailed_placement
