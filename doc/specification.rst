@@ -558,7 +558,7 @@ pclk   sta_link_u0, sta_ltssm_state[3:0], sta_configured, sta_in_packets[31:0], 
 Resets of one domain
 --------------------
 
-Each domain's reset is synchronized into each neighbour. There it holds that side's half of every shared handshake until both sides are out of reset.
+Each domain's reset is synchronized into its neighbours, with one exception: pclk has no synchronized view of the tclk reset. There each view holds that side's half of every shared handshake until both sides are out of reset. pclk learns of a tclk reset through the command reader's ready flag (``cmd_rd_ready``), which is low during the reset and for 16 cycles after it, and which pclk synchronizes; the slot levels need no view on the pclk side, because they survive a tclk reset.
 
 =============== ====================================================================================================================
 reset alone     effect
