@@ -42,8 +42,25 @@ global_route -start_incremental
 
 # TIE CELLS AND PORT BUFFERS
 # Both were done before the tree; here they catch a load that a repair added.
+# The ties are split again only if one drives more than one load: a second
+# split replaces every tie cell, which on run 9 moved 643 cells for nothing.
 source $::env(FLOW_DIR)/ports_ties.tcl
-flow_split_ties
+set shared_ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 2} {
+      incr shared_ties
+    }
+  }
+}
+puts "ECO $mode tie cells with more than one load: $shared_ties"
+if {$shared_ties} {
+  flow_split_ties
+}
 flow_buffer_ports eco
 
 repair_design
@@ -91,8 +108,33 @@ puts "ECO $mode cells changed $changed nets rerouted [dict size $nets]"
 
 # ROUTE
 global_route -end_incremental -verbose
-detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt \
-  -save_guide_updates -verbose 1
+# The router can stop on a pin with no access point, on a net that the ECO
+# didn't touch (DRT-1231, seen on run 9 beside the ECO's new cells). Such a
+# net loses its wires too and the route runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  set output ""
+  set route [list detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -save_guide_updates -verbose 1]
+  if {![catch {tee -variable output $route} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || $attempt == 3} {
+    error "ECO route attempt $attempt failed: $message"
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO route attempt $attempt: $pin has no access point, net [$net getName] rerouted"
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 puts "ECO $mode route violations $violations"
 write_db $build_dir/$::env(ECO_OUT)

@@ -178,6 +178,42 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - 0
      - 67%
+   * - 8
+     - same
+     - ECO, before its edits (extracted, SS)
+     - 66,137
+     - -11.2 / -31.0 (func); pclk -304.1, aclk -466.3
+     - +2.3
+     - n/a
+     - n/a
+     - 67%
+   * - 9
+     - RTL of 302d1c3, run 8's placement; ties and port buffers before the tree, scan inputs in their chain's domain (c552562)
+     - clock tree
+     - 66,432
+     - -3.3 / -3.3 (func); +20.7 (capture)
+     - +9.8
+     - n/a
+     - n/a
+     - 67%
+   * - 9
+     - same
+     - global route with repair
+     - 66,735
+     - +5.1 / 0 (func)
+     - +9.9
+     - 0
+     - n/a
+     - 67%
+   * - 9
+     - same
+     - detailed route, extracted (SS)
+     - 66,735
+     - -13.4 / -53.8 (func)
+     - -1.5
+     - 0
+     - 0
+     - 67%
 
 Records:
 
