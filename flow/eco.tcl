@@ -66,7 +66,23 @@ flow_buffer_ports eco
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+# Cells that the repairs left alone are locked while the new and resized
+# ones are legalized, so that no routed cell moves. On run 9, with every cell
+# free, the legalizer moved cells by up to 4 um and the route that followed
+# stopped on a pin without access and then left 152 violations.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

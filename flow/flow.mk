@@ -4,6 +4,10 @@ FLOW_BUILD   ?= $(FLOW_ROOT)/build/chalet_dbc
 FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+# FLOW_ECO=0 takes the routed database to the final stage without the ECO,
+# for a run whose ECO route does not close.
+FLOW_ECO     ?= 1
+FLOW_FINAL_IN = $(if $(filter 0,$(FLOW_ECO)),routed.odb,eco.odb)
 FLOW_SDC     := $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc $(FLOW_ROOT)/constraints/*.tcl))
 
 # The constraints that each stage reads. Placement and its repair work with
@@ -30,6 +34,9 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_ROOT=$(FLOW_ROOT) \
 # of the log when the stage fails.
 flow_run = cd $(FLOW_BUILD) && $(FLOW_ENV) $(2) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
            $(1) > $(FLOW_BUILD)/$(3).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(3).log; exit 1; }
+
+# A stage that fails leaves no database behind for the next make to trust.
+.DELETE_ON_ERROR:
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -70,7 +77,8 @@ $(FLOW_BUILD)/stamps/droute: flow-always
 $(FLOW_BUILD)/stamps/eco: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/ports_ties.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/final: flow-always
-	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(SDC_FUNC))
+	@mkdir -p $(dir $@) && { sha256sum $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(SDC_FUNC); echo "FINAL_IN=$(FLOW_FINAL_IN)"; } > $@.new && \
+	  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 $(FLOW_BUILD)/stamps/views: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/views.tcl $(SDC_MODES))
 $(FLOW_BUILD)/stamps/checks: flow-always
@@ -124,8 +132,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/stamps/eco
 	$(call flow_run,$(FLOW_DIR)/extract.tcl,EXTRACT_IN=routed.odb EXTRACT_OUT=routed.spef,extract_routed)
 	$(call flow_run,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_IN=routed.odb ECO_SPEF=routed.spef ECO_OUT=eco.odb,eco_func)
 
-$(FLOW_BUILD)/final/chalet_dbc.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/stamps/final
-	$(call flow_run,$(FLOW_DIR)/final.tcl,FINAL_IN=eco.odb,final)
+$(FLOW_BUILD)/final/chalet_dbc.odb: $(FLOW_BUILD)/$(FLOW_FINAL_IN) $(FLOW_BUILD)/stamps/final
+	$(call flow_run,$(FLOW_DIR)/final.tcl,FINAL_IN=$(FLOW_FINAL_IN),final)
 
 # The GDS is streamed by the flow's own KLayout step from the final DEF, with
 # the views of all three Vt flavours. The SRAM macros have no layout of their

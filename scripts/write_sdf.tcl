@@ -34,7 +34,17 @@ if {$spef ne ""} {
 
 # VIEWS
 file mkdir $::env(SDF_OUT)
-write_verilog $::env(SDF_OUT)/chalet_dbc.v
+# Fill, decap and tap cells have no simulation model, and the final
+# database holds them, so the netlist leaves them out.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(SDF_OUT)/chalet_dbc.v
 foreach corner {slow fast} {
   write_sdf -corner $corner -no_timestamp $::env(SDF_OUT)/chalet_dbc_$corner.sdf
   puts "SDF $corner $::env(SDF_OUT)/chalet_dbc_$corner.sdf"
