@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is from the flow's own report at the slow corner. Up to placement repair it uses the flow SDC with ideal clocks, so hold figures there are not final. From the clock tree on it uses the func SDC with propagated clocks and estimated parasitics. DRC is the detailed router's own count. No row yet has extracted parasitics or a sign-off figure.
+Each row is one run of the flow on the full design. Timing is from the flow's own report at the slow corner. Up to placement repair it uses the flow SDC with ideal clocks, so hold figures there are not final. From the clock tree on it uses the func SDC with propagated clocks and estimated parasitics, except where a row says extracted or sign-off. DRC is the detailed router's own count, or sign-off's where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +214,24 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - 0
      - 67%
+   * - 9
+     - same, ECO (d9c0dc5)
+     - ECO: edits, then a route that did not close
+     - n/a
+     - +6.2 / 0 (func, before the route)
+     - +5.1
+     - n/a
+     - 152
+     - 67%
+   * - 9
+     - same, final stage without the ECO (``FLOW_ECO=0``)
+     - sign-off (extracted, SS)
+     - 62,875
+     - -13.4 / -53.8 (func and capture)
+     - -1.5 (FF, every mode)
+     - n/a
+     - 0 (router), DRC pass
+     - 67%
 
 Records:
 
@@ -224,7 +242,8 @@ Records:
 - SLVT clock trees and detailed route: run 7, the tree buffer, repair in each mode and the first detailed route.
 - First whole sign-off run: run 7's final database judged by every check.
 - Placement density: run 8, the placer's divergence at a density of 0.65.
+- Second whole sign-off run: run 8's ECO finding, run 9 from the tree to sign-off, and the ECO route that did not close.
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
-The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 7's final database, both drawn by ``scripts/layout_picture.py``.
+The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 9's final database, both drawn by ``scripts/layout_picture.py``.
