@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all check bench bench-ci model controller controller-gates xcheck vectors early signoff check-vt check-scan-domains clean synth place repair
+.PHONY: all check bench bench-ci model controller controller-gates xcheck register-names vectors early signoff check-vt check-scan-domains clean synth place repair
 
 all: flow-repair
 
@@ -17,9 +17,10 @@ repair: flow-repair
 
 # CI
 # The landing check: lock, design, bench and mutants on the RTL, the
-# controller and four-state simulations, the flow through placement with its
-# own checks, and the early sign-off on the placed database.
-check: bench-ci controller xcheck flow-ci early
+# controller and four-state simulations, the register naming test, the flow
+# through placement with its own checks, and the early sign-off on the
+# placed database.
+check: bench-ci controller xcheck register-names flow-ci early
 
 bench-ci:
 	signoff run signoff/chalet_dbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -51,13 +52,17 @@ controller-gates: $(FLOW_BUILD)/final/chalet_dbc.odb
 xcheck:
 	bash tests/x_check/run.sh
 
+# The register naming after synthesis, on a small design of its own.
+register-names:
+	bash tests/register_names/run.sh
+
 vectors:
 	python3 model/gen_vectors.py
 
 # SIGN-OFF
 # Every stage to GDS, the own checks that need the layout, then the whole
 # sign-off run.
-signoff: flow-gds flow-views flow-scan-shift flow-final-scan-shift flow-final-clocks check-vt check-scan-domains controller controller-gates xcheck
+signoff: flow-gds flow-views flow-scan-shift flow-final-scan-shift flow-final-clocks check-vt check-scan-domains controller controller-gates xcheck register-names
 	signoff run signoff/chalet_dbc.toml -j $(SIGNOFF_JOBS)
 
 check-vt: $(FLOW_BUILD)/final/chalet_dbc.odb

@@ -25,3 +25,5 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS    = -noabc
 export ABC_AREA      = 0
 export SYNTH_HIERARCHICAL = 1
+# The hook keeps a flattened copy of the RTL as read, for the register names.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_hook.tcl

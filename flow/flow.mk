@@ -47,10 +47,12 @@ flow_stamp = mkdir -p $(dir $@) && sha256sum $(1) > $@.new && \
 .PHONY: flow-always
 flow-always:
 
-# Synthesis follows the RTL, the flow settings and the list of barred cells,
-# not the rest of this file.
+# Synthesis follows the RTL, the flow settings, the register naming and the
+# list of barred cells, not the rest of this file. Each flip-flop then takes
+# its RTL register's name (flow/register_names.py), where synthesis had
+# named it after an output port that the register drives.
 $(FLOW_BUILD)/stamps/synth: flow-always
-	@mkdir -p $(dir $@) && { sha256sum $(FLOW_RTL) $(FLOW_DIR)/config.mk; echo "$(FLOW_DONT_USE)"; } > $@.new && \
+	@mkdir -p $(dir $@) && { sha256sum $(FLOW_RTL) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_hook.tcl $(FLOW_DIR)/register_names.py; echo "$(FLOW_DONT_USE)"; } > $@.new && \
 	  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 $(FLOW_BUILD)/stamps/floorplan: flow-always
 	@$(call flow_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl)
@@ -89,7 +91,9 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth
 	rm -rf $(FLOW_BUILD)/orfs
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/synth.log; exit 1; }
 	cp $(FLOW_BUILD)/orfs/reports/asap7/chalet_dbc/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
-	cp $(FLOW_BUILD)/orfs/results/asap7/chalet_dbc/base/1_2_yosys.v $@
+	python3 $(FLOW_DIR)/register_names.py $(FLOW_BUILD)/orfs/results/asap7/chalet_dbc/base/registers_flat.json \
+	  $(FLOW_BUILD)/orfs/results/asap7/chalet_dbc/base/1_2_yosys.v $@.new > $(FLOW_BUILD)/register_names.txt
+	mv $@.new $@
 
 # IMPLEMENTATION
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/stamps/floorplan

@@ -112,12 +112,12 @@ reason = "The status sample requests enter two-flop synchronizers on tclk and pc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trace_path.u_packet_writer.slot_full", "u_protocol.bulk_in.slot_busy", "u_protocol.bulk_in.slot_done"]
+from = ["u_trace_path.u_packet_writer.full_q", "u_protocol.bulk_in.busy_q", "u_protocol.bulk_in.done_q"]
 reason = "The slot full levels enter two-flop synchronizers on pclk, and the busy and done levels return through ones on tclk."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_protocol.bulk_out.cmd_wr_gray", "u_command_path.reader.cmd_rd_gray", "u_command_path.reader.read_q[6]", "u_command_path.reader.cmd_rd_ready"]
+from = ["u_protocol.bulk_out.gray_q", "u_command_path.reader.gray_q", "u_command_path.reader.read_q[6]", "u_command_path.reader.ready_q"]
 reason = "The Gray command buffer pointers and the reader's ready level enter two-flop synchronizers. The top read pointer bit leaves from read_q[6] because synthesis merged it with the equal Gray bit."
 
 [[crossing]]
