@@ -78,11 +78,14 @@ foreach {registers edge} [list $tclk_registers $tclk_edge $pclk_registers $pclk_
   }
 }
 
-# The domain of the first register found forward from a scan_in port,
-# through buffers. A port that reaches no register yet, before the chains
-# are stitched, takes tclk.
+# The reference for a scan_in port: the clock of the first register found
+# forward from it, through buffers. Once the tree is built, the delay counts
+# from that register's own clock pin, the only register that the port
+# reaches, since sign-off takes the budget from the mean clock arrival at
+# the registers on the port's paths. A port that reaches no register yet,
+# before the chains are stitched, takes tclk.
 proc dbc_scan_in_edge {port scan_edges default_edge} {
-  set edges {}
+  set cells {}
   set nets [get_nets -quiet [get_full_name $port]]
   while {[llength $nets]} {
     set next_nets {}
@@ -91,7 +94,7 @@ proc dbc_scan_in_edge {port scan_edges default_edge} {
         set cell [get_cells -of_objects $pin]
         set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
         if {[dict exists $scan_edges [get_full_name $cell]]} {
-          lappend edges [dict get $scan_edges [get_full_name $cell]]
+          lappend cells $cell
         } elseif {[llength $outputs] == 1 && [llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 1} {
           lappend next_nets {*}[get_nets -quiet -of_objects $outputs]
         } else {
@@ -101,14 +104,23 @@ proc dbc_scan_in_edge {port scan_edges default_edge} {
     }
     set nets $next_nets
   }
-  set edges [lsort -unique $edges]
-  if {![llength $edges]} {
+  if {![llength $cells]} {
     return $default_edge
   }
-  if {[llength $edges] > 1} {
-    error "[get_full_name $port] reaches registers of more than one domain"
+  if {[llength $cells] > 1} {
+    error "[get_full_name $port] reaches [llength $cells] registers, not one chain's first flop"
   }
-  return [lindex $edges 0]
+  set cell [lindex $cells 0]
+  set edge [dict get $scan_edges [get_full_name $cell]]
+  if {[lsearch -exact $edge -reference_pin] < 0} {
+    return $edge
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin name] eq "CLK"} {
+      return [list -clock [lindex $edge [expr {[lsearch -exact $edge -clock] + 1}]] -reference_pin $pin]
+    }
+  }
+  error "[get_full_name $port] reaches [get_full_name $cell], which has no CLK pin"
 }
 foreach port [get_ports scan_in*] {
   set_input_delay {*}[dbc_scan_in_edge $port $scan_edges $tclk_edge] 0 $port
