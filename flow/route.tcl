@@ -32,14 +32,18 @@ flow_report groute_before
 
 # TIMING REPAIR
 # Repair works on the routed estimates in func. New and moved cells are
-# routed again incrementally.
+# routed again incrementally. The margins cover what detailed routing
+# costs: on run 9 the global route estimate gave setup +5.1 ps and hold
+# +9.9 ps, and the extracted route -13.4 ps and -1.5 ps. One net of 31
+# loads came out at 333.6 ps of slew against 320, so the slew repair keeps
+# 10% in hand.
 foreach family {A B C F H I M N O X} {
   unset_dont_use ${family}*_ASAP7_75t_SL
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_connect
