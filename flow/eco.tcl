@@ -79,7 +79,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep one site clear of their neighbours. On run 9
+# the route after the ECO stopped on a pin without an access point (the SE
+# pin of a lane 3 history flop, DRT-1231) beside the ECO's new cells.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -123,35 +128,39 @@ dict for {name net} $nets {
 puts "ECO $mode cells changed $changed nets rerouted [dict size $nets]"
 
 # ROUTE
+# With no net to route again, the routed wires stand as they are.
 global_route -end_incremental -verbose
-# The router can stop on a pin with no access point, on a net that the ECO
-# didn't touch (DRT-1231, seen on run 9 beside the ECO's new cells). Such a
-# net loses its wires too and the route runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  set output ""
-  set route [list detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -save_guide_updates -verbose 1]
-  if {![catch {tee -variable output $route} message]} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || $attempt == 3} {
-    error "ECO route attempt $attempt failed: $message"
-  }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for pin $pin"
+set violations 0
+if {[dict size $nets]} {
+  # The router can stop on a pin with no access point, on a net that the ECO
+  # didn't touch (DRT-1231, seen on run 9 beside the ECO's new cells). Such a
+  # net loses its wires too and the route runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    set output ""
+    set route [list detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -save_guide_updates -verbose 1]
+    if {![catch {tee -variable output $route} message]} {
+      break
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 3} {
+      error "ECO route attempt $attempt failed: $message"
     }
-    puts "ECO route attempt $attempt: $pin has no access point, net [$net getName] rerouted"
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO route attempt $attempt: $pin has no access point, net [$net getName] rerouted"
+    }
   }
+  set violations [drt::detailed_route_num_drvs]
 }
-set violations [drt::detailed_route_num_drvs]
 puts "ECO $mode route violations $violations"
 write_db $build_dir/$::env(ECO_OUT)
 if {$violations > 0} {
