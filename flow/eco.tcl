@@ -133,8 +133,14 @@ global_route -end_incremental -verbose
 set violations 0
 if {[dict size $nets]} {
   # The router can stop on a pin with no access point, on a net that the ECO
-  # didn't touch (DRT-1231, seen on run 9 beside the ECO's new cells). Such a
-  # net loses its wires too and the route runs again, at most three times.
+  # didn't touch (DRT-1231, seen on run 9 beside a rerouted net). Destroying
+  # that pin's own net was not enough there: the route then left 152
+  # violations. On run 9's ECO database, destroying the wires of every net
+  # of the cells within 2 um of the pin's cell (232 nets) let the route pass
+  # that pin, with 1,053 violations after its first iteration; that trial
+  # was stopped there, so its convergence is not shown. The route runs
+  # again, at most three times.
+  set dbu [$block getDbUnitsPerMicron]
   for {set attempt 1} {1} {incr attempt} {
     set output ""
     set route [list detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -save_guide_updates -verbose 1]
@@ -151,12 +157,32 @@ if {[dict size $nets]} {
       if {$inst eq "NULL"} {
         error "no instance for pin $pin"
       }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      set box [$inst getBBox]
+      set reach [expr {2 * $dbu}]
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      set cleared [dict create]
+      foreach near [$block getInsts] {
+        set near_box [$near getBBox]
+        if {[$near_box xMax] < $x0 || [$near_box xMin] > $x1 || [$near_box yMax] < $y0 || [$near_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$near getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set cleared [$net getName] $net
+          }
+        }
       }
-      puts "ECO route attempt $attempt: $pin has no access point, net [$net getName] rerouted"
+      dict for {name net} $cleared {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "ECO route attempt $attempt: $pin has no access point, [dict size $cleared] nets around it rerouted"
     }
   }
   set violations [drt::detailed_route_num_drvs]
