@@ -24,7 +24,14 @@ foreach {clock mux} {
   if {$inst eq "NULL"} {
     error "root mux $mux not found"
   }
-  dict set roots $clock [[$inst findITerm Y] getNet]
+  # The root net takes the clock's name: after flat synthesis it can carry
+  # an alias with escaped brackets (g_slot\[0\].u_slot_ram.write_clock),
+  # which -clk_nets can't find (CTS-0056).
+  set net [[$inst findITerm Y] getNet]
+  if {[$net getName] ne "${clock}_root"} {
+    $net rename ${clock}_root
+  }
+  dict set roots $clock $net
   dict set muxes $clock $inst
 }
 
