@@ -232,6 +232,42 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - n/a
      - 0 (router), DRC pass
      - 67%
+   * - 10
+     - 302d1c3, register names kept (4703595)
+     - global route with repair
+     - n/a
+     - +2.0 / 0 (func)
+     - +18.9
+     - 0
+     - n/a
+     - n/a
+   * - 10
+     - same
+     - detailed route, extracted (SS)
+     - n/a
+     - +1.6 / 0 (func)
+     - +7.6
+     - 0
+     - 0
+     - n/a
+   * - 10
+     - same, ECO and final stage (db998c3)
+     - sign-off (extracted, SS)
+     - 63,771
+     - -1.5 / -1.5 (capture); func passes
+     - pass (every mode)
+     - n/a
+     - 0 (router), DRC pass
+     - 67%
+   * - 11
+     - 302d1c3, flat synthesis (trial)
+     - global route with repair
+     - n/a
+     - -94.7 / -1,102.2 (func)
+     - +12.0
+     - 0
+     - n/a
+     - n/a
 
 Records:
 
@@ -243,7 +279,8 @@ Records:
 - First whole sign-off run: run 7's final database judged by every check.
 - Placement density: run 8, the placer's divergence at a density of 0.65.
 - Second whole sign-off run: run 8's ECO finding, run 9 from the tree to sign-off, and the ECO route that did not close.
+- Third whole sign-off run: run 10 from synthesis with the register names kept, to sign-off with the ECO, and run 11, flat synthesis to global route.
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
-The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 9's final database, both drawn by ``scripts/layout_picture.py``.
+The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 10's final database, both drawn by ``scripts/layout_picture.py``.
