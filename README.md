@@ -48,7 +48,7 @@ Closed:
 - Constraints for func, shift and capture, with every crossing listed for sign-off (`crossings` passes 19 of 19 on run 10).
 - The flow from synthesis to GDS, ECO included, with its own checks, and whole sign-off runs on runs 7, 9 and 10.
 - Flip-flops keep their RTL register names through synthesis (`flow/register_names.py`, tested by `make register-names`).
-- The tclk and pclk controllers stand beside their clock pins: sign-off's clock pin slew at TT passes, and pclk insertion fell from 231.7 to 181.5 ps at SS.
+- The tclk and pclk controllers stand beside their clock pins, and sign-off's clock pin slew at TT passes on run 10 (pclk insertion 181.5 ps at SS, against 231.7 ps on run 9).
 - Hold in every mode and corner, setup in func and shift, and tclk skew (74.2 ps against 80) on run 10.
 - The ECO stage closes on run 10: its route ended with no violations.
 - Coverage in CI.
