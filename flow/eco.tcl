@@ -82,6 +82,33 @@ proc swap_vt {inst flavor} {
   return 1
 }
 
+# The output pins of each path, from the endpoint back, as names. A swap
+# rebuilds its cell's timing arcs, so the path objects of a search made
+# before it must not be read after it: on run 17 reading them crashed the
+# timer (an assertion in its edge table) after the first setup swap.
+proc path_outputs {path_ends} {
+  set paths {}
+  foreach path_end $path_ends {
+    set outputs {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || [$db_pin getIoType] ne "OUTPUT"} {
+        continue
+      }
+      lappend outputs [list [[$db_pin getInst] getName] [[$db_pin getMTerm] getName]]
+    }
+    lappend paths $outputs
+  }
+  return $paths
+}
+proc output_slack {inst_name mterm_name which} {
+  set pin [sta::find_pin "$inst_name/$mterm_name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $inst_name/$mterm_name"
+  }
+  return [get_property $pin $which]
+}
+
 # Drivers of nets over the slew limit go to SLVT.
 set slew_swaps 0
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
@@ -107,26 +134,23 @@ set setup_swaps 0
 set tried [dict create]
 for {set round 0} {$round < 20} {incr round} {
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -slack_max 12 -group_path_count 100 -endpoint_path_count 1] {
-    foreach pin [lreverse [[$path_end path] pins]] {
-      set db_pin [sta::sta_to_db_pin $pin]
-      if {$db_pin eq "NULL" || [$db_pin getIoType] ne "OUTPUT"} {
+  foreach outputs [path_outputs [find_timing_paths -path_delay max -slack_max 12 -group_path_count 100 -endpoint_path_count 1]] {
+    foreach output $outputs {
+      lassign $output inst_name mterm_name
+      set inst [$block findInst $inst_name]
+      if {[dict exists $tried $inst_name] || [[$inst getMaster] isSequential]} {
         continue
       }
-      set inst [$db_pin getInst]
-      if {[dict exists $tried [$inst getName]] || [[$inst getMaster] isSequential]} {
-        continue
-      }
-      dict set tried [$inst getName] 1
+      dict set tried $inst_name 1
       set master [$inst getMaster]
       if {![string match *_SL [$master getName]] && [swap_vt $inst SL]} {
-        if {[get_property $pin slack_min] < 5} {
+        if {[output_slack $inst_name $mterm_name slack_min] < 5} {
           $inst swapMaster $master
           continue
         }
         incr setup_swaps
         incr swapped
-        puts "ECO $mode setup swap [$inst getName] [[$inst getMaster] getName]"
+        puts "ECO $mode setup swap $inst_name [[$inst getMaster] getName]"
         break
       }
     }
@@ -143,27 +167,24 @@ set hold_swaps 0
 set tried [dict create]
 for {set round 0} {$round < 20} {incr round} {
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100 -endpoint_path_count 1] {
-    foreach pin [lreverse [[$path_end path] pins]] {
-      set db_pin [sta::sta_to_db_pin $pin]
-      if {$db_pin eq "NULL" || [$db_pin getIoType] ne "OUTPUT"} {
+  foreach outputs [path_outputs [find_timing_paths -path_delay min -slack_max 5 -group_path_count 100 -endpoint_path_count 1]] {
+    foreach output $outputs {
+      lassign $output inst_name mterm_name
+      set inst [$block findInst $inst_name]
+      if {[dict exists $tried $inst_name] || [[$inst getMaster] isSequential]
+          || [output_slack $inst_name $mterm_name slack_max] < 40} {
         continue
       }
-      set inst [$db_pin getInst]
-      if {[dict exists $tried [$inst getName]] || [[$inst getMaster] isSequential]
-          || [get_property $pin slack_max] < 40} {
-        continue
-      }
-      dict set tried [$inst getName] 1
+      dict set tried $inst_name 1
       set master [$inst getMaster]
       if {[string match *_L [$master getName]] && [swap_vt $inst R]} {
-        if {[get_property $pin slack_max] < 12} {
+        if {[output_slack $inst_name $mterm_name slack_max] < 12} {
           $inst swapMaster $master
           continue
         }
         incr hold_swaps
         incr swapped
-        puts "ECO $mode hold swap [$inst getName] [[$inst getMaster] getName]"
+        puts "ECO $mode hold swap $inst_name [[$inst getMaster] getName]"
         break
       }
     }
