@@ -79,11 +79,13 @@ foreach {registers edge} [list $tclk_registers $tclk_edge $pclk_registers $pclk_
 }
 
 # The reference for a scan_in port: the clock of the first register found
-# forward from it, through buffers. Once the tree is built, the delay counts
-# from that register's own clock pin, the only register that the port
-# reaches, since sign-off takes the budget from the mean clock arrival at
-# the registers on the port's paths. A port that reaches no register yet,
-# before the chains are stitched, takes tclk.
+# forward from it, through buffers, at that clock's mean arrival, as for
+# every other port. Sign-off measures the budget from the mean arrival, and
+# on run 17 a window of 20 ps each side of the first flop's own clock pin
+# missed the mean for scan_in[12], whose first flop was clocked 29.2 ps
+# after it. The hold check at the SI pin then carries the flop's own clock
+# offset, and the flow's hold repair covers it. A port that reaches no
+# register yet, before the chains are stitched, takes tclk.
 proc dbc_scan_in_edge {port scan_edges default_edge} {
   set cells {}
   set nets [get_nets -quiet [get_full_name $port]]
@@ -110,26 +112,14 @@ proc dbc_scan_in_edge {port scan_edges default_edge} {
   if {[llength $cells] > 1} {
     error "[get_full_name $port] reaches [llength $cells] registers, not one chain's first flop"
   }
-  set cell [lindex $cells 0]
-  set edge [dict get $scan_edges [get_full_name $cell]]
-  if {[lsearch -exact $edge -reference_pin] < 0} {
-    return $edge
-  }
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin name] eq "CLK"} {
-      return [list -clock [lindex $edge [expr {[lsearch -exact $edge -clock] + 1}]] -reference_pin $pin]
-    }
-  }
-  error "[get_full_name $port] reaches [get_full_name $cell], which has no CLK pin"
+  return [dict get $scan_edges [get_full_name [lindex $cells 0]]]
 }
-# The delay spans 20 ps each side of that pin's arrival. Sign-off measures
-# the budget against the mean arrival at SS, which on run 10 stood -2.7 to
-# +9.3 ps from the pin's own arrival in the SDC, and a delay of exactly 0
-# failed the window of [0, 0] ns on every port.
+# The delay spans 10 ps each side of the mean arrival, so that rounding in
+# the reference pin's arrival keeps the mean inside the window.
 foreach port [get_ports scan_in*] {
   set edge [dbc_scan_in_edge $port $scan_edges $tclk_edge]
-  set_input_delay {*}$edge -min -20 $port
-  set_input_delay {*}$edge -max 20 $port
+  set_input_delay {*}$edge -min -10 $port
+  set_input_delay {*}$edge -max 10 $port
 }
 
 foreach port [get_ports scan_out*] {

@@ -62,8 +62,9 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # scan_in drives no flop in func and capture, where scan_enable is low, and
-# takes a zero budget there against the clock of its chain's first flop, only
-# to have a reference clock. The SDC spans 20 ps each side of it.
+# takes a zero budget there against the mean arrival of the clock of its
+# chain's first flop, only to have a reference clock. The SDC spans 10 ps
+# each side of it.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture"]
