@@ -156,10 +156,57 @@ The skew is read on each run's tree database after the hold stages, with estimat
 
 At global route, before repair, run 17 read -99.3 ps of setup with 142 endpoints over, against +0.2 ps on run 16. Repair brought it to +6.2 ps setup and +19.4 ps hold with no overflow (run 16: +29.4 and +17.3 ps). The split took one bank stage net of 47 loads into 2 groups.
 
-Detailed route ended with no violations after 49 minutes. On the extracted wires, before the ECO, tclk setup read -15.8 ps (9 endpoints, TNS -46.4 ps) and hold -6.8 ps at the fast corner (1 endpoint), against +8.7 and -2.8 ps on run 16. The ECO was still in its setup swaps when this record was written, so run 17 has no ECO, final database or sign-off figures, and its final tclk skew is not measured.
+Detailed route ended with no violations after 49 minutes. On the extracted wires, before the ECO, tclk setup read -15.8 ps (9 endpoints, TNS -46.4 ps) and hold -6.8 ps at the fast corner (1 endpoint), against +8.7 and -2.8 ps on run 16.
+
+Run 17's ECO
+------------
+
+The first ECO on run 17 crashed the timer (an assertion in its edge table) right after its first setup swap: the swap loop read the pins of paths found before the swap, and a swap rebuilds the timing arcs of its cell. Since d21ae85 the loops take each path's output pins as names before any swap. With that, the ECO (``make flow-gds`` at eight threads) did:
+
+- slew: the drivers of two nets over the limit in lanes 0 and 3 to SLVT; ``repair_design`` still added one buffer, and lane 3's frame net ``net3363`` (119 loads) was split into 8 groups;
+- setup: 23 cells to SLVT, most on the bank stage's ``bank_write_data`` paths;
+- hold: the port buffer of ``scan_in[12]`` from LVT to RVT, and one hold buffer on the same path into ``entry_q[0][44]`` at SI (-2.7 ps in the ECO's own timing);
+- route: 10 cells added or moved, 26 swapped in place, 13 nets routed again, no violations in 19 minutes, no net lost.
+
+The final stage read +15.3 ps of tclk setup and +7.7 ps of hold, 67% utilization.
+
+Sign-off of run 17
+------------------
+
+``signoff run signoff/chalet_dbc.toml -j 8 --record`` on run 17's final database, with the RTL of 302d1c3 and the constraints and stage scripts of d21ae85, took 24 minutes::
+
+    SIGNOFF FAIL chalet_dbc (not signed off): 25 passed; failed: slack, clocks;
+    open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+slack and clocks failed only on their pending rows from run 16, which nothing fails under any more; both rows are removed. Slack per mode and corner, worst endpoint, in ps (no endpoint fails, so every TNS is 0):
+
+======= ===== ====== ====== ======
+mode    check SS     TT     FF
+======= ===== ====== ====== ======
+func    setup +15.8  +135.1 +194.8
+func    hold  +33.9  +20.8  +7.7
+shift   setup +526.5 +649.7 +716.1
+shift   hold  +29.8  +17.5  +7.0
+capture setup +12.5  +131.9 +192.0
+capture hold  +29.6  +17.7  +7.4
+======= ===== ====== ====== ======
+
+Worst paths: func setup at SS from lane 2's frame ``valid_q[0]`` into the bank stage's ``bank_write_data[369]``; capture setup at SS from the port ``atb2_atid[1]`` into lane 2's ``used_q[1]``; hold at FF from the packet writer's ``wen_q[1]`` into slot 1's SRAM ``wen_in`` (func) and from ``scan_in[12]`` into ``entry_q[0][44]`` at SI (shift and capture).
+
+The one miss left is sdc::
+
+    input_delay/func: scan_in[12]: [0.009202, 0.0492] ns against the mean clock arrival at SS
+    input_delay/capture: scan_in[12]: [0.009233, 0.04923] ns against the mean clock arrival at SS
+
+``entry_q[0][44]`` is now clocked 29.2 ps after the tclk mean at SS instead of 50.7 ps, inside the port skew limit of 44.4 ps, but a window of 20 ps each side of its own clock pin still misses the mean. The func and capture SDCs now count each ``scan_in`` delay from the mean arrival of its domain's clock, 10 ps each side; run 18 takes that change from the tree stage on.
+
+Other figures from the same run: 63,066 placed cells, 67.0% utilization at sign-off, 80.5 mW, IR drop VDD 2.32% and VSS 1.82%, DRC passing with 41,783 markers in the 17 rules that stock blocks also break, LVS passing, crossings 19 of 19, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (319 of 26,816 compare points on random cycles), coverage 97.1% of lines and 95.8% of branches, mutants 30 of 30 and 19 of 20, clock pin slew 29.6 ps at TT.
+
+On run 17's final database, with ``make`` at four threads: ``scripts/clock_report.tcl`` passes, with tclk skew 52.8 ps at SS, 47.6 at TT and 46.8 at FF, insertion 246.1 ps in func and 279.6 ps in capture at SS, pclk 185.1 and 217.9 ps with 26.0 ps of skew, and the latest scan enable at 1,350.3 ps at SS; the row ``tclk_skew`` is removed. The shift simulation passes 24 of 24 chains, ``scripts/check_vt.tcl`` gives 0.8% SLVT (535 of 63,066 cells), ``scripts/check_scan_domains.tcl`` passes, ``make controller`` and ``make controller-gates`` at SS and FF pass, and ``make xcheck``, ``make register-names`` and ``make mutant-proof`` pass.
 
 Not done
 --------
 
-- Run 17's tree has no ECO, final database or sign-off run yet. Its extracted setup is 24.5 ps below run 16's and its global route read -99.3 ps before repair; neither has been looked into.
-- The ECO route's stall after DRT-1231 is not understood. With only swaps, run 16's ECO did not need a route.
+- The sdc miss of ``scan_in[12]``: the SDC change is in run 18.
+- Run 17's global route read -99.3 ps before repair, against +0.2 ps on run 16; not looked into.
+- The ECO route's stall after DRT-1231 on run 16 is not understood. On run 17 the ECO route, with 10 new or moved cells, passed without it.

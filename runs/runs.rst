@@ -315,13 +315,22 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 67%
    * - 17
      - 302d1c3, run 16's stitched database, level-5 tclk buffers at their loads (845115e)
-     - detailed route, extracted; ECO not finished
+     - detailed route, extracted, before the ECO
      - n/a
      - -15.8 / -46.4 (func)
      - -6.8
      - 0
      - 0
      - n/a
+   * - 17
+     - same
+     - final database after the ECO (d21ae85)
+     - 63,066
+     - +12.5 / 0 (capture, SS)
+     - +7.0 (shift, FF)
+     - 0
+     - 0 (sign-off)
+     - 67%
 
 Records:
 
