@@ -331,6 +331,24 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - 0 (sign-off)
      - 67%
+   * - 18
+     - 302d1c3, run 17's stitched database, scan_in delays from the mean (e0c98cb)
+     - detailed route, extracted, before the ECO
+     - n/a
+     - -11.4 / -26.5 (func)
+     - -10.4 (FF)
+     - 0
+     - 0
+     - n/a
+   * - 18
+     - same
+     - final database after the ECO (e0c98cb)
+     - 63,054
+     - +13.2 / 0 (func and capture, SS)
+     - +3.2 (capture, FF)
+     - 0
+     - 0 (sign-off)
+     - 67%
 
 Records:
 
