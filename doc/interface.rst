@@ -118,7 +118,7 @@ address name             type reset       fields
 0x010   WATERMARK        RW   960         9:0 rows, 0 to 987; the lanes stop at or above this occupancy
 0x014   FLUSH_INTERVAL   RW   0           15:0, in units of 1,024 tclk cycles; 0 disables the timed flush
 0x018   RESTART_INTERVAL RW   64          7:0 frames between forced segment starts; 0 disables them
-0x01C   LANE_ID          RW   0x13121110  6:0 lane 0, 14:8 lane 1, 22:16 lane 2, 30:24 lane 3
+0x01C   LANE_ID          RW   0x13121110  6:0 lane 0, 14:8 lane 1, 22:16 lane 2, 30:24 lane 3. The four IDs must be distinct and within 0x01 to 0x6F, and change only by an APPLY made while capture is already disabled.
 0x020   USB_ID           RW   0x0DB01209  15:0 idVendor, 31:16 idProduct
 0x024   LINK_TICK        RW   313         9:0 pclk cycles per link timer tick (1,001.6 ns at reset)
 0x040   STATUS           RO   0           0 CAPTURING, 1 TRIGGERED, 2 TRIGGER_NO_ROOM, 3 LINK_U0, 7:4 LTSSM state, 8 CONFIGURED, 9 DAP_BUSY
@@ -129,9 +129,9 @@ address name             type reset       fields
 0x054   COMMANDS         RO   0           31:0 command packets sent on the DAP stream
 ======= ================ ==== =========== ==========================================================================
 
-LTSSM state codes: 0 SS.Disabled, 1 Rx.Detect, 2 Polling, 3 U0, 4 U3, 5 Recovery, 6 Hot Reset, 7 SS.Inactive.
+LTSSM state codes: 0 SS.Disabled, 1 Rx.Detect, 2 Polling, 3 U0, 4 U3, 5 Recovery, 6 Hot Reset, 7 SS.Inactive. Bits outside the listed fields read 0 and ignore writes, and COMMAND reads 0.
 
-CONTROL, WATERMARK, FLUSH_INTERVAL, RESTART_INTERVAL, LANE_ID, USB_ID and LINK_TICK take effect at the next APPLY. COMMAND bits act at once. One four-phase request and acknowledge carries the bits of a write into tclk, so that a reset on either side can never turn a level into a false command. A COMMAND write of 0 does nothing. A CAPTURE_ENABLE that rises through APPLY starts a capture with an empty buffer and new segments on every lane.
+CONTROL, WATERMARK, FLUSH_INTERVAL, RESTART_INTERVAL, LANE_ID, USB_ID and LINK_TICK take effect at the next APPLY. A new FLUSH_INTERVAL, 0 included, takes effect when the countdown running at the APPLY expires. COMMAND bits act at once. One four-phase request and acknowledge carries the bits of a write into tclk, so that a reset on either side can never turn a level into a false command. A COMMAND write of 0 does nothing. A CAPTURE_ENABLE that rises through APPLY starts a capture with an empty buffer and new segments on every lane.
 
 Requests that meet
 ------------------

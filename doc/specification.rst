@@ -106,7 +106,7 @@ Every field is written least significant bit first. When several entries match, 
 
 A miss shifts the history by one place, inserts the word at entry 0 with its valid bit set, and drops the oldest entry. A hit leaves the history unchanged. Word 1 is matched against the history as word 0 left it, including a word 0 that has just been inserted. So a beat whose two words are equal and new codes word 1 as a hit on index 0.
 
-At depth 8 a beat codes to 9 to 75 bits, and at depth 32 to 13 to 79.
+A beat codes to 9 to 77 bits at depth 8 and 13 to 77 at depth 32.
 
 Segments
 ~~~~~~~~
@@ -115,12 +115,12 @@ A lane's code stream is cut into segments. A segment starts at a frame boundary 
 
 A lane opens a new segment:
 
-- after reset, and when capture is enabled,
+- when tclk leaves reset with capture enabled, and when capture is enabled,
 - after a flush (FLUSH command, trigger, timed flush, capture stop),
 - at re-arm and at COMMAND.RESTART,
-- every RESTART_INTERVAL frames, counted from the segment's first frame (0 disables this). The segment is closed after the first beat whose code ends beyond bit (N - 1) x 104 of the segment, so that every such segment has exactly N frames, the last one ended as a flushed frame. RESTART_INTERVAL is read when a segment opens.
+- every RESTART_INTERVAL frames, counted from the segment's first frame (0 disables this). The segment is closed after the first beat whose code reaches bit (N - 1) x 104 of the segment, so that every such segment has exactly N frames, the last one ended as a flushed frame. RESTART_INTERVAL is read when a segment opens.
 
-An event that opens a segment (flush, restart, re-arm, capture enable, trigger) takes effect before the beat accepted at the same edge. ``atbN_syncreq`` is high for one tclk cycle when the lane opens a segment, so the source can emit its own synchronization packet into the new segment. A segment that is opened without a flush first ends the previous segment's last frame as a flushed frame.
+An event that opens a segment (flush, restart, re-arm, capture enable, trigger) takes effect before the beat accepted at the same edge. ``atbN_syncreq`` is high for one tclk cycle when the lane opens a segment, so the source can emit its own synchronization packet into the new segment. While capture is off, ``atbN_syncreq`` pulses are free. A segment that is opened without a flush first ends the previous segment's last frame as a flushed frame.
 
 Frames
 ~~~~~~
@@ -169,7 +169,7 @@ The register enforces the limit. A write of 988 or more is refused with PSLVERR 
 Trigger
 ~~~~~~~
 
-``cti_trigger`` is registered at the port register together with the beats. The trigger edge is the first edge at which the registered ``cti_trigger`` is high while ``cti_trigger_ack`` is low. Beats accepted at or before the trigger edge are kept. Beats accepted after it are dropped at the port register, before they reach the history.
+``cti_trigger`` is registered at the port register together with the beats. The trigger edge is the edge that first registers ``cti_trigger`` high while ``cti_trigger_ack`` is low. Beats accepted at or before the trigger edge are kept. Beats accepted after it are dropped at the port register, before they reach the history.
 
 The trigger travels through each lane's pipeline as a marker behind the lane's last kept beat. At the marker each lane flushes its partial frame, and the formatter then writes the trigger frame. Every beat accepted at or before the trigger edge is written by edge 8 after the trigger edge, and ``cti_trigger_ack`` rises at most 12 tclk cycles after the trigger edge. It falls on the cycle after ``cti_trigger`` is seen low.
 
@@ -216,7 +216,7 @@ Trace path rules settled in the design
 - A capture start drops unread rows, clears FRAMES, TRIGGERED and TRIGGER_NO_ROOM. FRAMES counts lane and trigger rows as they enter the bank registers. CAPTURING means capture is enabled and the buffer is not stopped.
 - While tclk sees pclk in reset or the link's restart hold, the tclk side restarts. The protocol layer raises the hold at the end of a Hot Reset and when the link falls to SS.Disabled, Rx.Detect or SS.Inactive after it has reached U0, so every link loss restarts the tclk side as a Hot Reset does. It drops buffered rows and rows in flight, and the drain and packet writer start again at slot 0 with every ``full`` low. The lanes get a restart pulse as the restart begins, which closes their segments, and every port then accepts and drops beats as while capture is stopped. A second pulse as the restart ends opens the new segments, and only this one raises ``atbN_syncreq``. A restart lasts at least 16 tclk cycles, even after a shorter pclk reset, so every row of an old segment is written within the eight-edge bound while the buffer is still being emptied. The first frame of every lane that reaches the buffer after a restart is therefore its restart frame.
 - The ``busy`` and ``done`` synchronizers are never cleared, and ``full`` with the slot pointer clears only while pclk is seen in reset, so a tclk reset never reorders or overwrites a slot that was handed over.
-- A trigger with no room sets both TRIGGERED and TRIGGER_NO_ROOM and is acknowledged on the next cycle, as is a trigger that does nothing. A REARM during a trigger clears the flags and lets the sequence finish.
+- A trigger with no room sets both TRIGGERED and TRIGGER_NO_ROOM and is acknowledged on the next cycle, as is a trigger that does nothing. A REARM during a trigger clears the flags and lets the sequence finish. Beats accepted after the trigger edge are dropped until the REARM reaches tclk, and kept from then on.
 
 Command path
 ~~~~~~~~~~~~
@@ -607,7 +607,7 @@ The block sends headers with its current device address and accepts headers whos
 Link management packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-On its first entry to U0 after Rx.Detect the block sends a Port Capability LMP (subtype 4) with DW1 = 0x00000101 and DW2 = 0. It answers a Port Configuration LMP (subtype 5) with a Port Configuration Response LMP (subtype 6) with DW1 = 0x00000001, which accepts. It drops every other LMP.
+On its first entry to U0 after Rx.Detect the block sends a Port Capability LMP (subtype 4) with DW1 = 0x00000101 and DW2 = 0. It answers a Port Configuration LMP (subtype 5) with a Port Configuration Response LMP (subtype 6) with DW1 = 0x00000001, which accepts. A Port Configuration LMP that arrives while the response to an earlier one waits gets no response of its own. It drops every other LMP.
 
 Endpoint 0
 ~~~~~~~~~~
@@ -670,7 +670,7 @@ Protocol layer rules settled in the design
 - A USB reset is the link in Hot Reset, SS.Disabled, Rx.Detect, Polling or SS.Inactive, and at Hot Reset it lasts until the second cycle of the U0 that follows. It sets the address to 0, clears the configuration, clears the OUT halt and sequence number, and keeps committed commands. Held IN slots are abandoned. At Hot Reset this happens as the Hot Reset begins, so tclk may refill them, and the restart hold at the U0 that follows then empties the buffer and every slot.
 - Header priority towards the link is LMP, endpoint 0, bulk OUT, bulk IN. A header queued before a USB reset is dropped, so nothing goes out with an old address, and so is a received header that the protocol layer has not yet handled. A ``dpp_req`` restarts the DPP feed at any time.
 - Endpoint 0 acts when the status stage's ACK is granted. It ignores the descriptor index, answers GET_STATUS for the device, the interface and endpoints 0x00, 0x01 and 0x81, STALLs SET_ADDRESS above 127 and configurations above 1, answers a setup DPP that ends with ``dpp_rx_good`` low by ACK with the retry bit and sequence number 0, and ignores a data-stage ACK when the length is 0. LMPs are taken at any address.
-- SET_CONFIGURATION 1 and CLEAR_FEATURE on the IN endpoint rewind it: held slots are sent again from sequence number 0.
+- SET_CONFIGURATION 1 and CLEAR_FEATURE on the IN endpoint rewind it: held slots are sent again from sequence number 0. A DP already granted when the rewind takes effect still goes out with its old sequence number.
 - ``busy`` rises when the DPH is issued, which is when the slot length is read. After a pclk reset a slot is used only once its ``full`` has been seen low. ERDY for a newly full slot waits until every packet sent has been acknowledged.
 - Bulk OUT acknowledges a zero-length DP and commits nothing, ignores words past the DPH length, gives NumP 0 and answers NRDY while both end-pointer registers hold packets not yet read, and queues its answers five deep. The queue holds one answer for each of the four Type 2 buffers and one ERDY, so no answer is ever dropped while the host withholds its Type 1 credits.
 - The command reader opens a packet only when the binary write pointer is 1 to 64 words ahead of its read pointer, since its read pointer can run ahead of the stepping Gray pointer. ``cmd_rd_ready`` is a tclk level that tells pclk the reader has emptied its view: it is low in reset, while the reader finishes and empties after a pclk reset, for 16 tclk cycles after that, and until the reader sees the write pointer at 0. While it is low, pclk holds the command pointers at 0 and answers OUT data with NRDY, and after its own reset pclk waits to see it low and then high. Without it, pclk could restart at word 0 and overwrite a packet that the reader is still sending.
@@ -753,7 +753,7 @@ Each domain's reset is synchronized into its neighbours, with one exception: pcl
 reset alone     effect
 =============== ====================================================================================================================
 tclk            lanes, buffer, drain, command reader and DAP stream reset; ATB ``atready`` and ``dap_valid`` low at once. The slot levels ``full`` and the slot pointer survive a tclk reset and clear only while tclk sees pclk in reset or the Hot Reset hold, so slots already handed over are still sent in order, and the slot that was partly written is written again from its start once it is free. pclk abandons its command buffer contents. The tclk configuration shadows keep their last applied values, so capture restarts as tclk leaves reset with the applied CAPTURE_ENABLE, lane IDs, WATERMARK and intervals, and no new APPLY is needed.
-pclk            link and protocol reset; the link goes to SS.Disabled until LINK_ENABLE. The pclk configuration shadows keep their last applied values, so the link trains again with the applied LINK_ENABLE, USB_ID and LINK_TICK and no new APPLY is needed. tclk sees the synchronized reset: the command reader finishes a packet it has started, then empties its view of the command buffer; the buffer and every slot empty once the pclk levels are low; every lane opens a new segment. The host loses what was in flight, including beats accepted while tclk sees the reset, and every lane's first frame after the reset is its restart frame.
+pclk            link and protocol reset; the link goes to SS.Disabled until LINK_ENABLE. The pclk configuration shadows keep their last applied values, so the link trains again with the applied LINK_ENABLE, USB_ID and LINK_TICK and no new APPLY is needed. tclk sees the synchronized reset: the command reader finishes a packet it has started, then empties its view of the command buffer; the buffer and every slot empty once the pclk levels are low; every lane opens a new segment. The host loses what was in flight, including beats accepted while tclk sees the reset, and every lane's first frame after the reset is its restart frame. An OUT packet whose ACK a pclk reset or Hot Reset cut off may or may not have been committed.
 aclk            an APPLY or COMMAND in flight finishes, then the register file takes its reset values. tclk and pclk keep their last applied shadows. Status sampling restarts.
 =============== ====================================================================================================================
 
