@@ -125,7 +125,7 @@ address name             type reset       fields
 0x044   OCCUPANCY        RO   0           10:0 rows held in the trace buffer
 0x048   FRAMES           RO   0           31:0 frames written since capture was enabled
 0x04C   IN_PACKETS       RO   0           31:0 bulk IN data packets acknowledged by the host
-0x050   LINK_ERRORS      RO   0           15:0 header retries sent, 31:16 entries to Recovery
+0x050   LINK_ERRORS      RO   0           15:0 headers resent, 31:16 entries to Recovery
 0x054   COMMANDS         RO   0           31:0 command packets sent on the DAP stream
 ======= ================ ==== =========== ==========================================================================
 
