@@ -660,7 +660,7 @@ Bulk OUT
 Endpoint 1 OUT takes command packets.
 
 - A DPH whose length is over 256 bytes or not a multiple of 8 is answered with STALL, and nothing is written. The endpoint stays halted until CLEAR_FEATURE.
-- A DPH that finds less free space than its length is answered with NRDY, and ERDY follows once at least 256 bytes are free. ERDY follows only an NRDY, never an ACK with NumP 0.
+- A DPH that finds less free space than its length is answered with NRDY. After an NRDY, or an ACK with NumP 0, the endpoint sends ERDY (NumP 1) once at least 256 bytes and an end-pointer register are free. An ACK of a good packet with NumP above 0 ends the wait without an ERDY.
 - Otherwise the data is written. With a good CRC-32 the packet is committed and answered with ACK (sequence number ``s + 1``, NumP the free space in whole 256-byte units after this packet, at most 2). With a bad CRC-32, or any DPP that ends with ``dpp_rx_good`` low (nullified, ended by DPPABORT), nothing is committed and the answer is ACK with the retry bit and sequence number ``s``.
 - A DP with a sequence number other than the expected one is dropped and answered with ACK with the retry bit for the expected number.
 

@@ -298,8 +298,13 @@ module dbc_bulk_out (
       if (packet_end && packet_good) begin
         sequence_q <= sequence_q + 5'd1;
       end
+
+      // NRDY and an ACK with NumP 0 both leave the host waiting for ERDY. An
+      // ACK with NumP above 0 lets it send again, so no ERDY is owed then.
       if (send_nrdy) begin
         flow_wait_q <= 1'b1;
+      end else if (packet_end && packet_good) begin
+        flow_wait_q <= units_after == 2'd0;
       end else if (send_erdy) begin
         flow_wait_q <= 1'b0;
       end
