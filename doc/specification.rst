@@ -520,6 +520,7 @@ The USB rules leave some choices open. The block makes them as follows, and the 
 - The cycle with ``pipe_tx_data_valid`` low follows every eighth block. The receiver accepts it anywhere.
 - The SKP count runs in every state that sends data blocks and restarts at SDS.
 - Rx.Detect tries once the P2 ``pipe_phy_status`` has been seen, then 12 ms after the start of each try. After 8 failures SS.Disabled holds until LINK_ENABLE is cleared and set again.
+- ``pipe_power_down`` changes only after the ``pipe_phy_status`` of the change before it, so every answer is paired with its own change. A pclk reset that finds ``pipe_power_down`` out of P3 moves it to P3 at once, and the PHY may answer that change during the reset or after it. The state timer restarts at each change, and an answer still missing when it reaches 12 ms (360 ms in Polling.LFPS) is no longer waited for. The handshake has no defined state at power-up, so the first try can wait 12 ms unless the PHY asserts ``pipe_phy_status`` during its own reset.
 - A received LFPS is ``pipe_rx_elec_idle`` falling while ``pipe_rx_valid`` is low. U3 wake is armed only after electrical idle has been seen in P3, and the one-tick answer starts on a tick.
 - Training counts of eight consecutive ordered sets stay counted once reached. A partner's SDS and idle block are remembered from the Active substate onwards.
 - Hot Reset ends with SDS, idle blocks and the Idle exit rule. Its active part has 12 ms and its exit 2 ms, as Hot Reset.Active and Hot Reset.Exit in the standard.

@@ -62,6 +62,7 @@ module dbc_link (
   logic        lfps;
   logic        detect_rx;
   logic [1:0]  power_down;
+  logic        tx_idle;
   logic        flow_active;
   logic        link_clear;
   logic        advertise;
@@ -117,6 +118,7 @@ module dbc_link (
     .lfps_start       (lfps_start),
     .phy_status       (phy_status),
     .receiver_present (receiver_present),
+    .tx_idle          (tx_idle),
     .sent_ts2         (sent_ts2),
     .sent_data        (sent_data),
     .link_error       (rx_error || tx_error || error_held),
@@ -145,6 +147,7 @@ module dbc_link (
     .lfps                (lfps),
     .detect_rx           (detect_rx),
     .power_down          (power_down),
+    .tx_idle             (tx_idle),
     .tx_word             (tx_word),
     .tx_quiet            (tx_quiet),
     .word_advance        (word_advance),

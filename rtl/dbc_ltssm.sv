@@ -18,6 +18,7 @@ module dbc_ltssm (
   input  logic        lfps_start,
   input  logic        phy_status,
   input  logic        receiver_present,
+  input  logic        tx_idle,         // electrical idle from the next cycle
 
   // Transmit side
   input  logic        sent_ts2,
@@ -82,7 +83,9 @@ module dbc_ltssm (
   logic [2:0]  tries;
   logic        detecting;
   logic        exhausted;
-  logic        power_pending;
+  logic [1:0]  power_given;     // pipe_power_down out of reset
+  logic        power_pending;   // pipe_phy_status owed for the last change
+  logic        running;         // pclk_rst_n one cycle late
   logic        burst;
   logic        burst_started;
   logic [4:0]  sent_count;
@@ -96,7 +99,8 @@ module dbc_ltssm (
   logic        lfps_done;
   logic        ts_break;
   logic [1:0]  power_now;
-  logic [1:0]  power_next;
+  logic        power_load;
+  logic        power_ready;
 
   // LINK TICK
   assign tick = {1'b0, tick_count} + 11'd1 >= {1'b0, cfg_link_tick};
@@ -120,8 +124,9 @@ module dbc_ltssm (
   end
 
   // In Rx.Detect the state timer spaces the tries, the first one at once.
+  // It restarts at each power state change and bounds the wait for its answer.
   assign timed_out = state_ticks == state_limit;
-  assign try_due   = !power_pending && !detecting && (tries == 3'd0 || timed_out);
+  assign try_due   = power_ready && !detecting && (tries == 3'd0 || timed_out);
   assign lfps_done = sent_count == 5'd16 && received_count == 4'd2 && after_count == 3'd4 && !burst;
   assign ts_break  = got_sds || got_data || got_bad || !rx_lock;
 
@@ -248,20 +253,41 @@ module dbc_ltssm (
       U3:        power_now = 2'd3;
       default:   power_now = 2'd0;
     endcase
-    case (next_state)
-      DISABLED:  power_next = 2'd3;
-      RX_DETECT: power_next = 2'd2;
-      U3:        power_next = 2'd3;
-      default:   power_next = 2'd0;
-    endcase
+  end
+
+  // The PHY gets a change only once it has answered the one before, so each
+  // pipe_phy_status belongs to the change it follows. A lower state also
+  // waits for electrical idle, which itself waits for the end of the block in
+  // progress. An answer still missing when the state timer expires is given
+  // up, and the timer restarts at each change.
+  assign power_load  = !power_pending && power_now != power_given && (power_now == 2'd0 || tx_idle);
+  assign power_ready = !power_pending && power_now == power_given;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      power_given <= 2'd3;
+    end else if (power_load) begin
+      power_given <= power_now;
+    end
+  end
+
+  // A pclk reset takes pipe_power_down to P3 at once, and the PHY may answer
+  // while the reset lasts or after it. So these two flops have no reset, and
+  // a reset that cuts into a running domain out of P3 counts as a change.
+  always_ff @(posedge pclk) begin
+    running <= pclk_rst_n;
   end
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
-      power_pending <= 1'b0;
-    end else if (power_next != power_now) begin
+      if (running && power_given != 2'd3) begin
+        power_pending <= 1'b1;
+      end else if (phy_status) begin
+        power_pending <= 1'b0;
+      end
+    end else if (power_load) begin
       power_pending <= 1'b1;
-    end else if (phy_status) begin
+    end else if (phy_status || timed_out) begin
       power_pending <= 1'b0;
     end
   end
@@ -275,7 +301,7 @@ module dbc_ltssm (
     end else begin
       state <= next_state;
 
-      if (entering || state == RX_DETECT && try_due) begin
+      if (entering || power_load || state == RX_DETECT && try_due) begin
         state_ticks <= 19'd0;
       end else if (tick && !timed_out) begin
         state_ticks <= state_ticks + 19'd1;
@@ -312,7 +338,7 @@ module dbc_ltssm (
         end
 
         POLL_LFPS: begin
-          if (tick && !power_pending) begin
+          if (tick && power_ready) begin
             burst_started <= 1'b1;
             if (!burst_started || period == LFPS_TICKS - 4'd1) begin
               burst  <= 1'b1;
@@ -375,13 +401,13 @@ module dbc_ltssm (
 
         U3: begin
           // Wake is taken only after the link has been seen idle in P3.
-          if (!power_pending && !lfps_active) begin
+          if (power_ready && !lfps_active) begin
             wake_armed <= 1'b1;
           end
         end
 
         U3_WAKE: begin
-          if (tick && !power_pending) begin
+          if (tick && power_ready) begin
             burst_started <= 1'b1;
             burst         <= !burst_started;
           end
@@ -428,7 +454,7 @@ module dbc_ltssm (
   assign ts_hot_reset = state == HOT_RESET;
   assign lfps         = burst;
   assign detect_rx    = detecting;
-  assign power_down   = power_now;
+  assign power_down   = power_given;
 
   // LINK LAYER CONTROL
   assign flow_active = tx_mode == MODE_DATA;

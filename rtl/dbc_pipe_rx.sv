@@ -88,13 +88,11 @@ module dbc_pipe_rx (
       start_block_q <= 1'b0;
       lock_q        <= 1'b0;
       elec_idle_q   <= 1'b1;
-      phy_status_q  <= 1'b0;
     end else begin
       data_valid_q  <= pipe_rx_data_valid;
       start_block_q <= pipe_rx_start_block;
       lock_q        <= pipe_rx_valid;
       elec_idle_q   <= pipe_rx_elec_idle;
-      phy_status_q  <= pipe_phy_status;
     end
   end
 
@@ -191,17 +189,22 @@ module dbc_pipe_rx (
   // LFPS AND PHY STATUS
   assign lfps_q = !elec_idle_q && !lock_q;
 
+  // pipe_phy_status passes through a pclk reset, which itself changes the
+  // power state and may be answered while it lasts.
+  always_ff @(posedge pclk) begin
+    phy_status_q <= pipe_phy_status;
+    phy_status   <= phy_status_q;
+  end
+
   always_ff @(posedge pclk) begin
     if (!pclk_rst_n) begin
       lfps_active      <= 1'b0;
       lfps_start       <= 1'b0;
-      phy_status       <= 1'b0;
       receiver_present <= 1'b0;
       rx_lock          <= 1'b0;
     end else begin
       lfps_active      <= lfps_q;
       lfps_start       <= lfps_q && !lfps_active;
-      phy_status       <= phy_status_q;
       receiver_present <= phy_status_q && status_q == 3'b011;
       rx_lock          <= lock_q;
     end

@@ -9,6 +9,7 @@ module dbc_pipe_tx (
   input  logic        lfps,
   input  logic        detect_rx,
   input  logic [1:0]  power_down,
+  output logic        tx_idle,             // electrical idle from the next cycle
 
   // Word stream from the link transmitter
   input  logic [31:0] tx_word,
@@ -64,7 +65,6 @@ module dbc_pipe_tx (
   logic        start_block_q;
   logic        elec_idle_q;
   logic        detect_rx_q;
-  logic [1:0]  power_down_q;
 
   // BLOCK SCHEDULE
   // The block type is chosen a cycle ahead, so word_advance and dpp_tx_ready come straight from flops.
@@ -143,8 +143,8 @@ module dbc_pipe_tx (
   end
 
   // OUTPUT REGISTERS
-  // A lower power state waits for electrical idle, which itself waits for the end of the block in progress.
   assign elec_idle_now = kind == KIND_NONE && !lfps;
+  assign tx_idle       = elec_idle_now;
 
   always_ff @(posedge pclk) begin
     pipe_tx_data        <= slot_valid ? word_now : 32'd0;
@@ -157,7 +157,6 @@ module dbc_pipe_tx (
       start_block_q <= 1'b0;
       elec_idle_q   <= 1'b1;
       detect_rx_q   <= 1'b0;
-      power_down_q  <= 2'd3;
       sent_ts2      <= 1'b0;
       sent_data     <= 1'b0;
     end else begin
@@ -165,9 +164,6 @@ module dbc_pipe_tx (
       start_block_q <= slot_valid && slot[1:0] == 2'd0;
       elec_idle_q   <= elec_idle_now;
       detect_rx_q   <= detect_rx || lfps;
-      if (power_down == 2'd0 || elec_idle_now) begin
-        power_down_q <= power_down;
-      end
       sent_ts2      <= slot_valid && slot[1:0] == 2'd3 && kind == KIND_TS2;
       sent_data     <= slot_valid && slot[1:0] == 2'd3 && kind == KIND_DATA;
     end
@@ -178,6 +174,6 @@ module dbc_pipe_tx (
   assign pipe_tx_start_block = start_block_q && pclk_rst_n;
   assign pipe_tx_elec_idle   = elec_idle_q || !pclk_rst_n;
   assign pipe_tx_detect_rx   = detect_rx_q && pclk_rst_n;
-  assign pipe_power_down     = power_down_q | {2{!pclk_rst_n}};
+  assign pipe_power_down     = power_down | {2{!pclk_rst_n}};
 
 endmodule

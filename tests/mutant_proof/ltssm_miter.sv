@@ -16,6 +16,7 @@ module ltssm_miter (
   input logic       lfps_start,
   input logic       phy_status,
   input logic       receiver_present,
+  input logic       tx_idle,
   input logic       sent_ts2,
   input logic       sent_data,
   input logic       link_error,
@@ -70,9 +71,14 @@ module ltssm_miter (
     end
   end
 
+  // The power state handshake keeps its flops through reset, so both copies
+  // start with the same values.
   always_comb begin
     if (!reset_seen) begin
       assume (!pclk_rst_n);
+      assume (u_original.running == u_mutant.running);
+      assume (u_original.power_given == u_mutant.power_given);
+      assume (u_original.power_pending == u_mutant.power_pending);
     end
   end
 
@@ -90,6 +96,8 @@ module ltssm_miter (
   always_comb begin
     if (reset_seen) begin
       assert (u_original.tick_count     == u_mutant.tick_count);
+      assert (u_original.running        == u_mutant.running);
+      assert (u_original.power_given    == u_mutant.power_given);
       assert (u_original.power_pending  == u_mutant.power_pending);
       assert (u_original.state          == u_mutant.state);
       assert (u_original.state_ticks    == u_mutant.state_ticks);
@@ -112,13 +120,14 @@ module ltssm_miter (
   end
 `else
   // STEERING
-  // Hold reset off, the link enabled, a tick every cycle and the partner
-  // present. An after_count mutant changes the outputs only after sixteen
-  // LFPS bursts, too deep for a free BMC.
+  // Hold reset off, the link enabled, a tick every cycle, the transmitter
+  // idle, the PHY answering at once and the partner present. An after_count
+  // mutant changes the outputs only after sixteen LFPS bursts, too deep for a
+  // free BMC.
   always_comb begin
     if (reset_seen) begin
       assume (pclk_rst_n && cfg_link_enable && cfg_link_tick == 10'd1);
-      assume (phy_status && receiver_present);
+      assume (phy_status && receiver_present && tx_idle);
     end
   end
 `endif

@@ -109,7 +109,7 @@ Closed:
 - The hand-off (`make handoff`): GDS, netlist, SPEF, stand-alone mode SDCs, timing models of func, shift and capture at SS, TT and FF, LEF, pin order, chain description and manifest, read back by OpenSTA, against the DEF and in KLayout. The small text views are committed in `views/` and held equal by sign-off's `rebuilt` check.
 - The own checks are sign-off faults (`[[fault]]` in `signoff/chalet_dbc.toml`): controller runt, shift simulation, four-state check, Vt share, scan domains, floorplan and mutant proof.
 - Flip-flops keep their RTL register names through synthesis (`flow/register_names.py`, tested by `make register-names`).
-- The surviving mutant of the LTSSM's `after_count` reset (`rtl/dbc_ltssm.sv:294`) is proved equal to the RTL at the module's outputs by `make mutant-proof` (SymbiYosys, `abc pdr`), for the LTSSM alone with a synchronous reset. The bulk IN mutant that never sets `busy_q` is proved equal to the RTL except in two reachable cases, whose differences the same target finds again (bulk IN alone on pclk, with the tclk side as stated assumptions, `tests/mutant_proof/bulk_in_miter.sv`). One of them, an ACK of four packets, is now in bench run `watermark`, which kills the mutant in sign-off.
+- The surviving mutant of the LTSSM's `after_count` reset (`rtl/dbc_ltssm.sv:320`) is proved equal to the RTL at the module's outputs by `make mutant-proof` (SymbiYosys, `abc pdr`), for the LTSSM alone with a synchronous reset. The bulk IN mutant that never sets `busy_q` is proved equal to the RTL except in two reachable cases, whose differences the same target finds again (bulk IN alone on pclk, with the tclk side as stated assumptions, `tests/mutant_proof/bulk_in_miter.sv`). One of them, an ACK of four packets, is now in bench run `watermark`, which kills the mutant in sign-off.
 - tclk skew of runs 19 and 21: the trees of both commits rebuilt to the clock tree stage are alike (45.3 and 46.1 ps), so run 19's 72.5 ps arose after the tree. Run 29 shows the same rise from the tree to the extracted route (run record "Release 1.1").
 
 Open:
