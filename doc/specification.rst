@@ -328,7 +328,7 @@ The receiver writes each data word whole into a buffer of 16 symbols and reads t
 Receive rules
 ^^^^^^^^^^^^^
 
-- A framing ordered set, LCSTART included, is taken when at least three of its four symbols hold their expected values (Packet Framing Error, Link Command Errors). One wrong symbol in any position, EPF included, is therefore tolerated, and a unit with two wrong symbols in its framing is not seen. The earliest window that qualifies is taken, with one exception: when the window at symbol k qualifies only with its fourth symbol wrong and the window at k + 1 has all four symbols right, the unit starts at k + 1. Without it, an Idle Symbol hit just before a set (95 95 95 95 36) would start the unit one symbol early. The search therefore looks at eight symbols, across two words.
+- A framing ordered set, LCSTART included, is taken when at least three of its four symbols hold their expected values (Packet Framing Error, Link Command Errors), and a unit with two wrong symbols in its framing is not seen. The earliest window that qualifies is taken unless the window at symbol k + 1 also qualifies with its first symbol right and the window at k has its first symbol wrong, or has only its fourth symbol wrong while that of k + 1 is EPF. The unit then starts at k + 1, and the search therefore looks at eight symbols, across two words. No header packet or link command begins with EPF, so a set with one wrong symbol in any position, EPF included, is taken at its own first symbol whenever the symbol before it is not its own framing symbol (5A 95 95 36 36 is a DPHSTART at the first 95). A whole set after an Idle Symbol hit into its framing symbol (95 95 95 95 36) is taken at its own position too.
 - In Idle, a symbol that is neither IS nor the first symbol of a framing ordered set taken as above is skipped, and the search goes on at the next symbol. The standard calls this an Idle Symbol error, and it starts no Recovery.
 - Inside a packet or a link command the receiver counts symbols and looks for no framing, so data bytes may take any value. The search resumes at the symbol after the unit's last symbol, which may be in the same word.
 - A DPPSTART, DPPEND or DPPABORT found by the search in Idle belongs to a DP whose DPH was not seen. It is a packet framing error and starts Recovery, and nothing more is taken before Recovery, so the payload of that DPP is never parsed as packets.

@@ -86,8 +86,9 @@ module dbc_link_rx (
   // Framing ordered set search
   logic [7:0]  symbol [8];
   logic [5:0]  three [5];       // three of four symbols right, by kind
-  logic [4:0]  exact;
-  logic [4:0]  late;            // first three right and EPF wrong
+  logic [5:0]  first [5];       // first symbol right, by kind
+  logic [4:0]  epf_right;
+  logic [5:0]  later [4];       // loses to the window one symbol later, by kind
   logic [3:0]  start_ok;
   logic [2:0]  start_at;
   logic        start_found;
@@ -143,9 +144,11 @@ module dbc_link_rx (
 
   // FRAMING ORDERED SET SEARCH
   // Windows 0 to 4 of the next eight symbols, each taken with three of its
-  // four symbols right. A window right only in its first three loses to a
-  // whole set one symbol later, which an Idle Symbol hit just before the set
-  // would otherwise give.
+  // four symbols right. A window loses to a qualifying window one symbol later
+  // whose first symbol is right when its own first symbol is wrong, or when its
+  // own EPF is wrong and the later EPF is right. Otherwise an Idle Symbol before
+  // a set with one wrong symbol can start the unit one symbol early (5A 95 95 36 36,
+  // 95 95 95 95 36). No header or link command begins with EPF.
   function automatic logic [5:0] match_three(input logic [7:0] s0, s1, s2, s3);
     logic [7:0] kinds [6];
     logic [5:0] result;
@@ -156,8 +159,14 @@ module dbc_link_rx (
     return result;
   endfunction
 
-  function automatic logic match_first(input logic [7:0] s0, s1, s2);
-    return s0 == s1 && s1 == s2 && (s0 == SHP || s0 == DPHP || s0 == SLC || s0 == SDP || s0 == END || s0 == EDB);
+  function automatic logic [5:0] match_first(input logic [7:0] s0);
+    logic [7:0] kinds [6];
+    logic [5:0] result;
+    kinds = '{SHP, DPHP, SLC, SDP, END, EDB};
+    for (int kind = 0; kind < 6; kind++) begin
+      result[kind] = s0 == kinds[kind];
+    end
+    return result;
   endfunction
 
   always_comb begin
@@ -165,12 +174,15 @@ module dbc_link_rx (
       symbol[index] = head[8 * index +: 8];
     end
     for (int window = 0; window < 5; window++) begin
-      three[window] = match_three(symbol[window], symbol[window + 1], symbol[window + 2], symbol[window + 3]);
-      late[window]  = match_first(symbol[window], symbol[window + 1], symbol[window + 2]) && symbol[window + 3] != EPF;
-      exact[window] = match_first(symbol[window], symbol[window + 1], symbol[window + 2]) && symbol[window + 3] == EPF;
+      three[window]     = match_three(symbol[window], symbol[window + 1], symbol[window + 2], symbol[window + 3]);
+      first[window]     = match_first(symbol[window]);
+      epf_right[window] = symbol[window + 3] == EPF;
     end
+
+    // Adjacent windows can only qualify for the same kind.
     for (int window = 0; window < 4; window++) begin
-      start_ok[window] = three[window] != 6'd0 && !(late[window] && exact[window + 1]);
+      later[window]    = three[window + 1] & first[window + 1] & (~first[window] | {6{epf_right[window + 1] && !epf_right[window]}});
+      start_ok[window] = (three[window] & ~later[window]) != 6'd0;
     end
 
     start_found = start_ok != 4'd0;
