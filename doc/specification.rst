@@ -395,8 +395,8 @@ CRCs
 
 The polynomials and seeds follow the USB 3.2 specification. Bit order on this interface is as follows.
 
-- CRC-16 of a header packet covers the 12 header bytes. ``c`` starts at 0xFFFF. For each bit ``d``, least significant bit of each byte first, ``f = c[15] ^ d``, ``c = c << 1`` (16 bits), and if ``f`` then ``c = c ^ 0x100B``. The field sent is ``~c``, bits 7:0 in the first byte.
-- CRC-5 of a link control word covers its bits 10:0, bit 10 first. ``c`` starts at 0x1F. For each bit ``d``, ``f = c[4] ^ d``, ``c = c << 1`` (5 bits), and if ``f`` then ``c = c ^ 0x05``. Bits 15:11 of the word are ``~c``.
+- CRC-16 of a header packet covers the 12 header bytes. ``c`` starts at 0xFFFF. For each bit ``d``, least significant bit of each byte first, ``f = c[0] ^ d``, ``c = c >> 1``, and if ``f`` then ``c = c ^ 0xD008`` (0x100B reflected). The field sent is ``~c``, bits 7:0 in the first byte, so the highest-order coefficient of the remainder is in bit 0. The header bytes 80 00 00 00 01 01 00 00 00 00 00 00 give the field 0x9167.
+- CRC-5 of a link control word or link command word covers its bits 10:0, bit 0 first, as the USB 2.0 token CRC-5. ``c`` starts at 0x1F. For each bit ``d``, ``f = c[0] ^ d``, ``c = c >> 1``, and if ``f`` then ``c = c ^ 0x14`` (0x05 reflected). Bits 15:11 of the word are ``~c``, so the highest-order coefficient of the remainder is in bit 11. LGOOD_15 is 0x180F and LBAD is 0x8980.
 - CRC-32 of a DPP covers its data bytes. It is the reflected CRC-32 with polynomial 0x04C11DB7 as used by Ethernet: start at 0xFFFFFFFF, process bytes least significant bit first with the reflected polynomial 0xEDB88320, and invert at the end. It is sent least significant byte first.
 
 A link control word is sent bits 7:0 first.

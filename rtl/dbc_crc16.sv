@@ -7,10 +7,12 @@ module dbc_crc16 (
 
   logic [15:0] state;
 
+  // Reflected form, least significant bit first, so the inverted state is the
+  // field as sent.
   always_comb begin
     state = crc;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      state = {state[14:0], 1'b0} ^ (16'h100B & {16{state[15] ^ data[bit_index]}});
+      state = {1'b0, state[15:1]} ^ (16'hD008 & {16{state[0] ^ data[bit_index]}});
     end
   end
 

@@ -6,10 +6,12 @@ module dbc_crc5 (
 
   logic [4:0] state;
 
+  // Reflected form, bit 0 first, so state[0] holds the highest-order
+  // coefficient and goes out in bit 11.
   always_comb begin
     state = 5'h1F;
-    for (int bit_index = 10; bit_index >= 0; bit_index--) begin
-      state = {state[3:0], 1'b0} ^ (5'h05 & {5{state[4] ^ value[bit_index]}});
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      state = {1'b0, state[4:1]} ^ (5'h14 & {5{state[0] ^ value[bit_index]}});
     end
   end
 
