@@ -328,7 +328,7 @@ The receiver writes each data word whole into a buffer of 16 symbols and reads t
 Receive rules
 ^^^^^^^^^^^^^
 
-- A framing ordered set, LCSTART included, is taken when at least three of its four symbols hold their expected values (Packet Framing Error, Link Command Errors). One wrong symbol in any position, EPF included, is therefore tolerated, and a unit with two wrong symbols in its framing is not seen. The earliest window that qualifies is taken, with one exception: when the window at symbol k qualifies only with its fourth symbol wrong and the window at k + 1 has all four symbols right, the unit starts at k + 1. Without it, an Idle Symbol hit just before a set (95 95 95 95 36) would start the unit one symbol early. The search therefore looks at eight symbols, across two words.
+- A framing ordered set, LCSTART included, is taken when at least three of its four symbols hold their expected values (Packet Framing Error, Link Command Errors), and a unit with two wrong symbols in its framing is not seen. The earliest window that qualifies is taken unless the window at symbol k + 1 also qualifies with its first symbol right and the window at k has its first symbol wrong, or has only its fourth symbol wrong while that of k + 1 is EPF. The unit then starts at k + 1, and the search therefore looks at eight symbols, across two words. No header packet or link command begins with EPF, so a set with one wrong symbol in any position, EPF included, is taken at its own first symbol whenever the symbol before it is not its own framing symbol (5A 95 95 36 36 is a DPHSTART at the first 95). A whole set after an Idle Symbol hit into its framing symbol (95 95 95 95 36) is taken at its own position too.
 - In Idle, a symbol that is neither IS nor the first symbol of a framing ordered set taken as above is skipped, and the search goes on at the next symbol. The standard calls this an Idle Symbol error, and it starts no Recovery.
 - Inside a packet or a link command the receiver counts symbols and looks for no framing, so data bytes may take any value. The search resumes at the symbol after the unit's last symbol, which may be in the same word.
 - A DPPSTART, DPPEND or DPPABORT found by the search in Idle belongs to a DP whose DPH was not seen. It is a packet framing error and starts Recovery, and nothing more is taken before Recovery, so the payload of that DPP is never parsed as packets.
@@ -395,8 +395,8 @@ CRCs
 
 The polynomials and seeds follow the USB 3.2 specification. Bit order on this interface is as follows.
 
-- CRC-16 of a header packet covers the 12 header bytes. ``c`` starts at 0xFFFF. For each bit ``d``, least significant bit of each byte first, ``f = c[15] ^ d``, ``c = c << 1`` (16 bits), and if ``f`` then ``c = c ^ 0x100B``. The field sent is ``~c``, bits 7:0 in the first byte.
-- CRC-5 of a link control word covers its bits 10:0, bit 10 first. ``c`` starts at 0x1F. For each bit ``d``, ``f = c[4] ^ d``, ``c = c << 1`` (5 bits), and if ``f`` then ``c = c ^ 0x05``. Bits 15:11 of the word are ``~c``.
+- CRC-16 of a header packet covers the 12 header bytes. ``c`` starts at 0xFFFF. For each bit ``d``, least significant bit of each byte first, ``f = c[0] ^ d``, ``c = c >> 1``, and if ``f`` then ``c = c ^ 0xD008`` (0x100B reflected). The field sent is ``~c``, bits 7:0 in the first byte, so the highest-order coefficient of the remainder is in bit 0. The header bytes 80 00 00 00 01 01 00 00 00 00 00 00 give the field 0x9167.
+- CRC-5 of a link control word or link command word covers its bits 10:0, bit 0 first, as the USB 2.0 token CRC-5. ``c`` starts at 0x1F. For each bit ``d``, ``f = c[0] ^ d``, ``c = c >> 1``, and if ``f`` then ``c = c ^ 0x14`` (0x05 reflected). Bits 15:11 of the word are ``~c``, so the highest-order coefficient of the remainder is in bit 11. LGOOD_15 is 0x180F and LBAD is 0x8980.
 - CRC-32 of a DPP covers its data bytes. It is the reflected CRC-32 with polynomial 0x04C11DB7 as used by Ethernet: start at 0xFFFFFFFF, process bytes least significant bit first with the reflected polynomial 0xEDB88320, and invert at the end. It is sent least significant byte first.
 
 A link control word is sent bits 7:0 first.
