@@ -140,10 +140,11 @@ foreach inst $controllers {
 # The tree builder leaves most level-5 tclk buffers at the H-tree's branch
 # points in the channel between the SRAM columns, up to 105 um from the leaf
 # buffers that they drive, and those long leaf feeds gave run 16 its 91 ps
-# of tclk skew. Each goes to the centre of its loads instead.
+# of tclk skew. Each goes to the centre of its loads instead. The tree
+# builder names them clkbuf_5_N_0 or clkbuf_5_N__f, depending on the netlist.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_5_[0-9]+_0_tclk_root$} [$inst getName]]} {
+  if {![regexp {^clkbuf_5_[0-9]+_(0|_f)_tclk_root$} [$inst getName]]} {
     continue
   }
   set sum_x 0
