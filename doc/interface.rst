@@ -141,6 +141,8 @@ case                                                         outcome
 ============================================================ ==========================================================================================
 APB write to a configuration register while APPLY is busy    the write waits (``apb_pready`` low) until the apply completes, then takes effect for the next APPLY
 APB write to COMMAND while an earlier command is in flight    the write waits until the earlier request is acknowledged
+APPLY while tclk or pclk is in reset                         the apply completes without waiting for that domain, which copies the configuration registers as it leaves reset, writes made after the APPLY included
+COMMAND write while tclk is in reset                         the write completes and the command is dropped
 APB write to WATERMARK above 987 while APPLY is busy         the write waits as any configuration write does, then completes with ``apb_pslverr`` high and changes nothing
 write and drain read on one bank in one cycle                the write wins, unless the read has waited a cycle; then the read wins and that row and all later rows wait one cycle
 trigger and watermark in one cycle                           the trigger is taken; beats after it are dropped as for any trigger

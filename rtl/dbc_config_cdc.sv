@@ -76,14 +76,17 @@ module dbc_config_cdc (
   output logic [15:0] status_recoveries
 );
 
-  logic apply_request_q;
+  logic apply_tclk_pending_q;
+  logic apply_tclk_request_q;
   logic apply_tclk_done;
+  logic apply_pclk_pending_q;
+  logic apply_pclk_request_q;
   logic apply_pclk_done;
-  logic apply_tclk_request;
+  logic apply_tclk_seen;
   logic apply_tclk_ack_q;
   logic apply_tclk_load;
   logic tclk_full_reset;
-  logic apply_pclk_request;
+  logic apply_pclk_seen;
   logic apply_pclk_ack_q;
   logic apply_pclk_load;
   logic pclk_full_reset;
@@ -104,21 +107,55 @@ module dbc_config_cdc (
   logic pclk_sample_ack_q;
   logic pclk_sample_done;
 
-  // APPLY REQUEST
+  // APPLY REQUESTS
+  // A domain that aclk sees in reset counts as acknowledged, so no transfer
+  // waits on that reset, and its apply stays pending until aclk sees it out
+  // of reset. A domain that leaves a short reset before aclk has seen it may
+  // load on the withdrawn request, and loads again on the next.
   // An aclk reset lets a request in flight finish, because the registers
-  // behind it must stay stable until both shadows have loaded. It is dropped
-  // only when a destination is in reset as well, which also settles power-on.
+  // behind it must stay stable until the shadows have loaded. A pending apply
+  // is dropped only while its domain is in reset as well, which also settles
+  // power-on.
   always_ff @(posedge aclk) begin
-    if (!aclk_reset_n && !(aclk_sees_tclk_reset_n && aclk_sees_pclk_reset_n)) begin
-      apply_request_q <= 1'b0;
+    if (!aclk_reset_n && !aclk_sees_tclk_reset_n) begin
+      apply_tclk_pending_q <= 1'b0;
     end else if (apply_start) begin
-      apply_request_q <= 1'b1;
-    end else if (apply_tclk_done && apply_pclk_done) begin
-      apply_request_q <= 1'b0;
+      apply_tclk_pending_q <= 1'b1;
+    end else if (apply_tclk_request_q && apply_tclk_done) begin
+      apply_tclk_pending_q <= 1'b0;
     end
   end
 
-  assign apply_busy = apply_request_q || apply_tclk_done || apply_pclk_done;
+  always_ff @(posedge aclk) begin
+    if (!aclk_sees_tclk_reset_n || apply_tclk_done) begin
+      apply_tclk_request_q <= 1'b0;
+    end else if (apply_start || apply_tclk_pending_q) begin
+      apply_tclk_request_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!aclk_reset_n && !aclk_sees_pclk_reset_n) begin
+      apply_pclk_pending_q <= 1'b0;
+    end else if (apply_start) begin
+      apply_pclk_pending_q <= 1'b1;
+    end else if (apply_pclk_request_q && apply_pclk_done) begin
+      apply_pclk_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!aclk_sees_pclk_reset_n || apply_pclk_done) begin
+      apply_pclk_request_q <= 1'b0;
+    end else if (apply_start || apply_pclk_pending_q) begin
+      apply_pclk_request_q <= 1'b1;
+    end
+  end
+
+  // An acknowledge can stay high through a reset whose clock stops
+  assign apply_busy = apply_tclk_request_q || apply_pclk_request_q
+                      || (apply_tclk_done && aclk_sees_tclk_reset_n)
+                      || (apply_pclk_done && aclk_sees_pclk_reset_n);
 
   dbc_sync_cell apply_tclk_done_sync (
     .clock    (aclk),
@@ -136,21 +173,21 @@ module dbc_config_cdc (
 
   // TCLK SHADOWS
   // The shadows keep their values through a tclk reset alone, so capture
-  // restarts with the applied configuration, and a request still high when
-  // tclk leaves reset loads again. While tclk and aclk are both in reset the
-  // shadows copy the aclk registers, which then hold their reset values.
+  // restarts with the applied configuration. While tclk and aclk are both in
+  // reset the shadows copy the aclk registers, which then hold their reset
+  // values.
   dbc_sync_cell apply_tclk_sync (
     .clock    (tclk),
     .clear    (1'b0),
-    .data_in  (apply_request_q),
-    .data_out (apply_tclk_request)
+    .data_in  (apply_tclk_request_q),
+    .data_out (apply_tclk_seen)
   );
 
   always_ff @(posedge tclk) begin
-    apply_tclk_ack_q <= tclk_reset_n && apply_tclk_request;
+    apply_tclk_ack_q <= tclk_reset_n && apply_tclk_seen;
   end
 
-  assign apply_tclk_load = tclk_reset_n && apply_tclk_request && !apply_tclk_ack_q;
+  assign apply_tclk_load = tclk_reset_n && apply_tclk_seen && !apply_tclk_ack_q;
   assign tclk_full_reset = !tclk_reset_n && !tclk_sees_aclk_reset_n;
 
   always_ff @(posedge tclk) begin
@@ -168,15 +205,15 @@ module dbc_config_cdc (
   dbc_sync_cell apply_pclk_sync (
     .clock    (pclk),
     .clear    (1'b0),
-    .data_in  (apply_request_q),
-    .data_out (apply_pclk_request)
+    .data_in  (apply_pclk_request_q),
+    .data_out (apply_pclk_seen)
   );
 
   always_ff @(posedge pclk) begin
-    apply_pclk_ack_q <= pclk_reset_n && apply_pclk_request;
+    apply_pclk_ack_q <= pclk_reset_n && apply_pclk_seen;
   end
 
-  assign apply_pclk_load = pclk_reset_n && apply_pclk_request && !apply_pclk_ack_q;
+  assign apply_pclk_load = pclk_reset_n && apply_pclk_seen && !apply_pclk_ack_q;
   assign pclk_full_reset = !pclk_reset_n && !pclk_sees_aclk_reset_n;
 
   always_ff @(posedge pclk) begin
@@ -188,9 +225,10 @@ module dbc_config_cdc (
   end
 
   // COMMAND REQUEST
-
+  // A command is dropped while aclk sees tclk in reset, and one in flight is
+  // withdrawn, so no transfer waits on that reset.
   always_ff @(posedge aclk) begin
-    if (!aclk_reset_n && !aclk_sees_tclk_reset_n) begin
+    if (!aclk_sees_tclk_reset_n) begin
       command_request_q <= 1'b0;
     end else if (command_start) begin
       command_request_q <= 1'b1;
@@ -199,7 +237,7 @@ module dbc_config_cdc (
     end
   end
 
-  // Held from the start until the acknowledge returns
+  // Held from the start until the request falls
   always_ff @(posedge aclk) begin
     if (command_start) begin
       command_rearm_q <= command_rearm;
@@ -208,7 +246,7 @@ module dbc_config_cdc (
     end
   end
 
-  assign command_busy = command_request_q || command_done;
+  assign command_busy = command_request_q || (command_done && aclk_sees_tclk_reset_n);
 
   dbc_sync_cell command_done_sync (
     .clock    (aclk),

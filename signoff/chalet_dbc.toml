@@ -98,8 +98,8 @@ reason = "In test_mode each reset pin replaces its synchronizer output and reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.apply_request_q", "u_config_cdc.apply_tclk_ack_q", "u_config_cdc.apply_pclk_ack_q"]
-reason = "The APPLY request level enters two-flop synchronizers on tclk and pclk, and each acknowledge returns through one on aclk."
+from = ["u_config_cdc.apply_tclk_request_q", "u_config_cdc.apply_pclk_request_q", "u_config_cdc.apply_tclk_ack_q", "u_config_cdc.apply_pclk_ack_q"]
+reason = "Each APPLY request level enters a two-flop synchronizer on its own domain's clock, tclk or pclk, and each acknowledge returns through one on aclk."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,17 +129,17 @@ reason = "The Gray command buffer pointers and the reader's ready level enter tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.capture_enable", "u_apb_regs.trigger_enable", "u_apb_regs.watermark", "u_apb_regs.flush_interval", "u_apb_regs.restart_interval", "u_apb_regs.lane_id"]
-reason = "Configuration writes stall while an APPLY is in flight. The tclk shadows load once when the synchronized request rises, and follow the aclk registers while tclk and aclk are both in reset."
+reason = "Configuration writes stall while the tclk request or its acknowledge is high. aclk withdraws the request while it sees tclk in reset, where the shadows do not load, and raises it again after the reset. The tclk shadows load once when the synchronized request rises, and follow the aclk registers while tclk and aclk are both in reset."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.link_enable", "u_apb_regs.usb_id", "u_apb_regs.link_tick"]
-reason = "Configuration writes stall while an APPLY is in flight. The pclk shadows load once when the synchronized request rises, and follow the aclk registers while pclk and aclk are both in reset."
+reason = "Configuration writes stall while the pclk request or its acknowledge is high. aclk withdraws the request while it sees pclk in reset, where the shadows do not load, and raises it again after the reset. The pclk shadows load once when the synchronized request rises, and follow the aclk registers while pclk and aclk are both in reset."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.command_rearm_q", "u_config_cdc.command_flush_q", "u_config_cdc.command_restart_q"]
-reason = "The COMMAND bits are held from the request until its acknowledge returns. tclk takes them only in the cycle after the synchronized request rises."
+reason = "The COMMAND bits are held from the request until it falls, on the acknowledge or while aclk sees tclk in reset. tclk takes them only in the cycle after the synchronized request rises."
 
 [[crossing]]
 scheme = "qualified"
