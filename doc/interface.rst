@@ -106,7 +106,7 @@ apb_pslverr  out 1
 Registers
 ---------
 
-Configuration registers live on aclk. They reach the tclk and pclk logic only through APPLY, which copies every configuration register into shadow registers in both domains. Status registers are sampled from tclk and pclk continuously, each sample being a request and acknowledge round trip, so a read returns a value at most about 40 aclk cycles old.
+Configuration registers live on aclk. They reach the tclk and pclk logic only through APPLY, which copies every configuration register into shadow registers in both domains. Status registers are sampled from tclk and pclk continuously, each sample being a request and acknowledge round trip, so a read returns a value at most about 40 aclk cycles old. While tclk or pclk is in reset, the fields from that domain read their reset values, and during a pclk reset the LTSSM state reads 0 (SS.Disabled).
 
 ======= ================ ==== =========== ==========================================================================
 address name             type reset       fields

@@ -752,8 +752,8 @@ Each domain's reset is synchronized into its neighbours, with one exception: pcl
 =============== ====================================================================================================================
 reset alone     effect
 =============== ====================================================================================================================
-tclk            lanes, buffer, drain, command reader and DAP stream reset; ATB ``atready`` and ``dap_valid`` low at once. The slot levels ``full`` and the slot pointer survive a tclk reset and clear only while tclk sees pclk in reset or the Hot Reset hold, so slots already handed over are still sent in order, and the slot that was partly written is written again from its start once it is free. pclk abandons its command buffer contents. The tclk configuration shadows keep their values through the reset, so capture restarts as tclk leaves reset with the applied CAPTURE_ENABLE, lane IDs, WATERMARK and intervals, and no new APPLY is needed. An APPLY or COMMAND written during the reset completes at once (interface note, section Requests that meet).
-pclk            link and protocol reset; the link goes to SS.Disabled until LINK_ENABLE. The pclk configuration shadows keep their values through the reset, so the link trains again with the applied LINK_ENABLE, USB_ID and LINK_TICK and no new APPLY is needed. An APPLY written during the reset completes at once (interface note, section Requests that meet). tclk sees the synchronized reset: the command reader finishes a packet it has started, then empties its view of the command buffer; the buffer and every slot empty once the pclk levels are low; every lane opens a new segment. The host loses what was in flight, including beats accepted while tclk sees the reset, and every lane's first frame after the reset is its restart frame.
+tclk            lanes, buffer, drain, command reader and DAP stream reset; ATB ``atready`` and ``dap_valid`` low at once. The slot levels ``full`` and the slot pointer survive a tclk reset and clear only while tclk sees pclk in reset or the Hot Reset hold, so slots already handed over are still sent in order, and the slot that was partly written is written again from its start once it is free. pclk abandons its command buffer contents. The tclk configuration shadows keep their values through the reset, so capture restarts as tclk leaves reset with the applied CAPTURE_ENABLE, lane IDs, WATERMARK and intervals, and no new APPLY is needed. An APPLY or COMMAND written during the reset completes at once (interface note, section Requests that meet), and the tclk status fields read their reset values (interface note, section Registers).
+pclk            link and protocol reset; the link goes to SS.Disabled until LINK_ENABLE. The pclk configuration shadows keep their values through the reset, so the link trains again with the applied LINK_ENABLE, USB_ID and LINK_TICK and no new APPLY is needed. An APPLY written during the reset completes at once (interface note, section Requests that meet), and the pclk status fields read their reset values (interface note, section Registers). tclk sees the synchronized reset: the command reader finishes a packet it has started, then empties its view of the command buffer; the buffer and every slot empty once the pclk levels are low; every lane opens a new segment. The host loses what was in flight, including beats accepted while tclk sees the reset, and every lane's first frame after the reset is its restart frame.
 aclk            an APPLY or COMMAND in flight finishes, then the register file takes its reset values. tclk and pclk keep their last applied shadows. Status sampling restarts.
 =============== ====================================================================================================================
 

@@ -188,6 +188,8 @@ module chalet_dbc #(
   dbc_apb_regs u_apb_regs (
     .aclk                   (aclk_root),
     .aclk_reset_n           (aclk_rst_n),
+    .aclk_sees_tclk_reset_n (aclk_sees_tclk_reset_n),
+    .aclk_sees_pclk_reset_n (aclk_sees_pclk_reset_n),
     .apb_psel               (apb_psel),
     .apb_penable            (apb_penable),
     .apb_pwrite             (apb_pwrite),

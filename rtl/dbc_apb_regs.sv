@@ -2,6 +2,8 @@
 module dbc_apb_regs (
   input  logic        aclk,
   input  logic        aclk_reset_n,
+  input  logic        aclk_sees_tclk_reset_n,
+  input  logic        aclk_sees_pclk_reset_n,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -238,8 +240,10 @@ module dbc_apb_regs (
   assign command_restart = apb_pwdata[2];
 
   // STATUS
+  // The fields of a domain seen in reset read their reset values, not the
+  // last sample, which is taken only out of reset.
   always_ff @(posedge aclk) begin
-    if (!aclk_reset_n) begin
+    if (!aclk_reset_n || !aclk_sees_tclk_reset_n) begin
       capturing_q <= 1'b0;
       triggered_q <= 1'b0;
       trigger_no_room_q <= 1'b0;
@@ -259,7 +263,7 @@ module dbc_apb_regs (
   end
 
   always_ff @(posedge aclk) begin
-    if (!aclk_reset_n) begin
+    if (!aclk_reset_n || !aclk_sees_pclk_reset_n) begin
       link_u0_q <= 1'b0;
       ltssm_state_q <= 4'd0;
       configured_q <= 1'b0;

@@ -144,12 +144,12 @@ reason = "The COMMAND bits are held from the request until it falls, on the ackn
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.status_capturing", "u_config_cdc.status_triggered", "u_config_cdc.status_trigger_no_room", "u_config_cdc.status_dap_busy", "u_config_cdc.status_occupancy", "u_config_cdc.status_frames", "u_config_cdc.status_commands"]
-reason = "tclk status is sampled when the synchronized request rises and held until the next request. aclk loads it while the synchronized acknowledge is high and the request still stands."
+reason = "tclk status is sampled when the synchronized request rises and held until the next request. aclk loads it while the synchronized acknowledge is high and the request still stands, and clears its own copy while it sees tclk in reset."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.status_link_u0", "u_config_cdc.status_ltssm_state", "u_config_cdc.status_configured", "u_config_cdc.status_in_packets", "u_config_cdc.status_retries", "u_config_cdc.status_recoveries"]
-reason = "pclk status is sampled when the synchronized request rises and held until the next request. aclk loads it while the synchronized acknowledge is high and the request still stands."
+reason = "pclk status is sampled when the synchronized request rises and held until the next request. aclk loads it while the synchronized acknowledge is high and the request still stands, and clears its own copy while it sees pclk in reset."
 
 [[crossing]]
 scheme = "qualified"
