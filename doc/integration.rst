@@ -151,8 +151,8 @@ Resets
 ====== =========================================================================================================
 reset  effect when it alone is asserted
 ====== =========================================================================================================
-tclk   The lanes, trace buffer, drain, command reader and DAP stream reset, and ``atready`` and ``dap_valid`` fall at once. Slots already handed to pclk survive and are still sent in order. pclk abandons its command buffer contents. Capture restarts once CAPTURE_ENABLE is applied again.
-pclk   The link and protocol layers reset and the link goes to SS.Disabled until LINK_ENABLE. tclk empties the command buffer and every slot, and every lane opens a new segment, so the host decodes each lane again from its restart frame.
+tclk   The lanes, trace buffer, drain, command reader and DAP stream reset, and ``atready`` and ``dap_valid`` fall at once. Slots already handed to pclk survive and are still sent in order. pclk abandons its command buffer contents. Capture restarts as tclk leaves reset with the applied configuration, and an APPLY or COMMAND written during the reset completes at once.
+pclk   The link and protocol layers reset and the link trains again with the applied LINK_ENABLE and USB_ID, and an APPLY written during the reset completes at once. tclk empties the command buffer and every slot, and every lane opens a new segment, so the host decodes each lane again from its restart frame.
 aclk   An APPLY or COMMAND in flight finishes, then the register file takes its reset values. tclk and pclk keep their last applied configuration, and status sampling restarts.
 ====== =========================================================================================================
 
