@@ -342,6 +342,62 @@ flow_buffer_ports eco_$mode
 # stage, and the ECO route ended with 30 violations that 64 iterations did
 # not clear.
 flow_split_loads eco_$mode 1.0 24
+
+# Loads more than 35 um from a driver that is still over the slew limit at
+# the largest drive of its family go behind a buffer of their own at their
+# centre. On run 32 a BUFx16f beside the trigger flops drove 21 scan enable
+# pins of the bank stage 48 um to its west, which read 330 ps at SS, and
+# the upsize rounds above had nothing larger to give it.
+set far_limit [expr {35 * [$block getDbUnitsPerMicron]}]
+set far_nets [dict create]
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![[$inst getMaster] isSequential] && [next_drive [$inst getMaster]] eq "NULL"} {
+      dict set far_nets [get_full_name $net] [list $net $inst]
+    }
+  }
+}
+set far_buffers 0
+dict for {name item} $far_nets {
+  lassign $item net inst
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    puts "ECO $mode far loads of $name: none beyond 35 um"
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $far -location $location \
+    -buffer_name far_${mode}_$far_buffers -net_name far_${mode}_$far_buffers
+  puts "ECO $mode far loads of $name: [llength $far] behind far_${mode}_$far_buffers at $location"
+  incr far_buffers
+}
+puts "ECO $mode far load buffers: $far_buffers"
 repair_design
 # The setup margin covers the gap to sign-off. On run 10 the ECO left func
 # at +5.7 ps on its own extraction, and sign-off read +2.2 ps on the same
