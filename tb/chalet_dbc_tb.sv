@@ -367,6 +367,8 @@ module chalet_dbc_tb;
 
   // APB MASTER
   int apb_waits;
+  int apb_limit = 2000;  // aclk cycles of wait states before an access is given up
+  string apb_rule = "";  // the rule that a wait beyond apb_limit breaks
 
   // A single engine drives the bus, so the tasks that use it stay small.
   bit apb_go;
@@ -397,9 +399,10 @@ module chalet_dbc_tb;
         apb_state = 2;
       end
       default: begin
-        if (apb_pready || apb_waits >= 2000) begin
+        if (apb_pready || apb_waits >= apb_limit) begin
           if (!apb_pready)
-            error($sformatf("APB access to %03h never completes", apb_request_address));
+            error($sformatf("APB access to %03h not complete within %0d aclk cycles%s", apb_request_address, apb_limit,
+                            apb_rule));
           apb_result = apb_prdata;
           apb_result_error = apb_pslverr;
           apb_psel <= 0;
@@ -1098,6 +1101,7 @@ module chalet_dbc_tb;
   // Settings that must outlive a reset of tclk or pclk alone
   localparam int HELD_WATERMARK = 300;
   localparam int HELD_RESTART_INTERVAL = 5;
+  localparam real HELD_RESET_NS = 3100.0;   // status reads 1 and 3 us into it
   localparam logic [15:0] HELD_PRODUCT = 16'hC0DF;
 
   // A short packet can find four packets of 1,024 bytes ahead of it, 277
@@ -1538,7 +1542,123 @@ module chalet_dbc_tb;
         error($sformatf("lane %0d never decodes again after the second tclk reset", l));
     end
 
+    held_tclk_reset();
     realign(0);
+  endtask
+
+  // The buffer is emptied by a tclk reset, so OCCUPANCY must read 0 while
+  // tclk is held in reset, whatever it held before.
+  task automatic held_tclk_reset();
+    realtime fall;
+    logic [31:0] occupancy;
+    host.in_grant = 0;
+    traffic(2);
+    for (int i = 0; i < 400; i++) begin
+      apb_read(OCCUPANCY, occupancy);
+      if (occupancy >= 700)
+        break;
+    end
+    traffic_stop();
+    apb_read(OCCUPANCY, occupancy);
+    $display("%0t: tclk_reset_n held low with OCCUPANCY %0d rows", $time, occupancy);
+    if (occupancy < 700)
+      error($sformatf("OCCUPANCY only %0d rows with the host reading no trace", occupancy));
+
+    @(posedge tclk);
+    #(0.3 * tclk_period);
+    tclk_reset_n = 0;
+    fall = $realtime;
+    decoder.desync(NEVER);
+    for (int us = 1; us <= 3; us += 2) begin
+      #(fall + 1000.0 * us - 30.0 - $realtime);
+      apb_read(OCCUPANCY, occupancy);
+      $display("OCCUPANCY %0d %0d us into the tclk reset", occupancy, us);
+      if (occupancy != 0)
+        error($sformatf("OCCUPANCY %0d %0d us into a tclk reset, expected the reset value 0 of an empty buffer",
+                        occupancy, us));
+    end
+    #(fall + HELD_RESET_NS - $realtime);
+    tclk_reset_n = 1;
+    for (int l = 0; l < LANES; l++)
+      decoder.lanes[l].boundary = tclk_cycle + 1;
+
+    host.in_grant = 4;
+    traffic(1, 40);
+    tclk_cycles(1500);
+    traffic_stop();
+    drain();
+    final_checks();
+    for (int l = 0; l < LANES; l++)
+      if (decoder.lanes[l].loss_mode)
+        error($sformatf("lane %0d never decodes again after the held tclk reset", l));
+  endtask
+
+  // A domain held in reset reads its reset values, here SS.Disabled with the
+  // link not in U0 and not configured.
+  task automatic held_pclk_reset();
+    realtime fall;
+    logic [31:0] status;
+    $display("%0t: pclk_reset_n held low with the link in U0 and configured", $time);
+    @(posedge pclk);
+    #(0.3 * PCLK_PERIOD);
+    pclk_reset_n = 0;
+    fall = $realtime;
+    for (int us = 1; us <= 3; us += 2) begin
+      #(fall + 1000.0 * us - 30.0 - $realtime);
+      apb_read(STATUS, status);
+      $display("STATUS %08h %0d us into the pclk reset", status, us);
+      if (status[3] || status[8] || status[7:4] != 4'd0)
+        error($sformatf("STATUS %08h %0d us into a pclk reset: LINK_U0 %0d, CONFIGURED %0d, LTSSM state %0d, expected the reset values (SS.Disabled, 0)",
+                        status, us, status[3], status[8], status[7:4]));
+    end
+    #(fall + HELD_RESET_NS - $realtime);
+    pclk_reset_n = 1;
+    host.wait_u0(80000);
+  endtask
+
+  // Resets of 15 to 17 ns from U0 at fixed phases of pclk, with the PHY
+  // taking 6, 4 and 2 cycles for every pipe_phy_status. At 6 cycles the P3
+  // status of the reset can arrive after a reset this short has ended. The
+  // first receiver detection must still wait for the P2 status and find the
+  // receiver, so the link reaches Polling without the 12 ms between tries.
+  task automatic short_pclk_resets();
+    int delays [3];
+    real lengths [3];
+    real phases [5];
+    int tries;
+    int waited;
+    int bound;
+    delays = '{6, 4, 2};
+    lengths = '{15.0, 16.0, 17.0};
+    phases = '{0.05, 0.25, 0.45, 0.65, 0.85};
+    bound = 6 * host.link_tick + 40;
+    foreach (delays[d])
+      foreach (lengths[l])
+        foreach (phases[p]) begin
+          host.wait_u0(40000);
+          host.power_status_delay = delays[d];
+          host.detect_status_delay = delays[d];
+          host.rule_case = $sformatf("pclk_reset_n low for %0.1f ns at %0.2f of a pclk cycle with every pipe_phy_status %0d cycles late, after which the first receiver detection must wait for the P2 pipe_phy_status",
+                                     lengths[l], phases[p], delays[d]);
+          tries = host.detect_tries;
+          @(posedge pclk);
+          #(phases[p] * PCLK_PERIOD);
+          pclk_reset_n = 0;
+          #(lengths[l]);
+          pclk_reset_n = 1;
+          waited = 0;
+          while (host.is_down() && waited < 3 * bound) begin
+            pclk_cycles(1);
+            waited++;
+          end
+          if (host.detect_tries - tries != 1 || waited > bound)
+            error($sformatf("%s: %0d receiver detections, Polling after %0d pclk cycles, expected one detection and Polling within %0d",
+                            host.rule_case, host.detect_tries - tries, waited, bound));
+          host.rule_case = "";
+        end
+    host.power_status_delay = 4;
+    host.detect_status_delay = 8;
+    host.wait_u0(40000);
   endtask
 
   task automatic run_reset_pclk();
@@ -1550,8 +1670,16 @@ module chalet_dbc_tb;
     int nrdys;
     int logged;
     int grant_cycle;
-    watchdog_us = 500.0;
+    watchdog_us = 1200.0;
     start();
+
+    // resets with the link trained at the short tick
+    apb_write(LINK_TICK, TRAINING_LINK_TICK);
+    apply();
+    host.link_tick = TRAINING_LINK_TICK;
+    held_pclk_reset();
+    short_pclk_resets();
+    link_up();
     traffic(1, 20);
     tclk_cycles(500);
 
@@ -1856,6 +1984,38 @@ module chalet_dbc_tb;
     host.wait_u0(20000);
   endtask
 
+  // A start set with one symbol wrong, behind an Idle Symbol. EPF in its
+  // third symbol (5A 95 95 36 36 for DPHSTART) gives a window one symbol
+  // early that also holds three right symbols, and the unit must still be
+  // taken at its own first symbol. The fourth symbol takes the set's own
+  // value instead. A lost link command shows only once PENDING_HP expires.
+  task automatic early_window_case(usb_host_pkg::framing_set_t set, int symbol, ref logic [63:0] sent [$],
+                                   ref int packets [$]);
+    logic [7:0] value;
+    int recoveries;
+    string what;
+    value = symbol < 3 ? usb_host_pkg::EPF : usb_host_pkg::set_symbol(set);
+    what = $sformatf("%s with symbol %0d as %02h after an Idle Symbol, to be taken at its own first symbol", set.name(),
+                     symbol, value);
+    $display("%0t: framing: %s", $time, what);
+    recoveries = host.recoveries;
+    host.rule_case = what;
+    host.hit_set = set;
+    host.hit_symbols = 4'(1 << symbol);
+    host.hit_value = value;
+    if (set == usb_host_pkg::SET_HPSTART)
+      host.expect_in_request($sformatf("GET_STATUS with %s", what), 8'h80, 8'h00, 16'd0, 16'h0000, 16'd2, '{8'h00, 8'h00});
+    else
+      framing_case(what, 0, 0, sent, packets);
+    if (set == usb_host_pkg::SET_LCSTART)
+      pclk_cycles(12 * host.link_tick + 500);
+    if (host.hit_set != usb_host_pkg::SET_NONE)
+      error($sformatf("%s: the set never went out", what));
+    if (host.recoveries != recoveries)
+      error($sformatf("%s: %0d entries to Recovery, expected none", what, host.recoveries - recoveries));
+    host.rule_case = "";
+  endtask
+
   function automatic logic [63:0] command_word(logic [7:0] data [$], int first);
     return {data[first + 7], data[first + 6], data[first + 5], data[first + 4],
             data[first + 3], data[first + 2], data[first + 1], data[first]};
@@ -2105,6 +2265,13 @@ module chalet_dbc_tb;
         error($sformatf("Recovery with one symbol of HPSTART or LCSTART wrong (symbol %0d)", symbol));
     end
 
+    // one symbol of a start set wrong just after an Idle Symbol
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      early_window_case(usb_host_pkg::SET_DPHSTART, symbol, sent, packets);
+      early_window_case(usb_host_pkg::SET_HPSTART, symbol, sent, packets);
+      early_window_case(usb_host_pkg::SET_LCSTART, symbol, sent, packets);
+    end
+
     // replicas of a good DPH are ignored
     host.hit_replica = 1;
     framing_case("good DPH with its first replica wrong", 0, 0, sent, packets);
@@ -2197,6 +2364,54 @@ module chalet_dbc_tb;
     $display("host units started at symbols 0 to 15: %p", host.host_starts);
   endtask
 
+  // With dap_ready held low, the second 256-byte DP fills the command buffer
+  // and gets an ACK with NumP 0, which puts the endpoint in flow control.
+  // The host then sends nothing until the ERDY, which must come once the
+  // DAP stream has taken both packets.
+  localparam int ERDY_BOUND = 2000;
+
+  task automatic flow_control_case(ref logic [63:0] sent [$], ref int packets [$]);
+    usb_host_pkg::usb_packet answer;
+    int waited;
+    $display("%0t: flow control after an ACK with NumP 0", $time);
+    for (int i = 0; i < 2000 && dap.taken < sent.size(); i++)
+      tclk_cycles(5);
+    dap.hold = 1;
+    for (int p = 0; p < 2; p++) begin
+      expect_response(256, 0, sent, packets);
+      answer = host.out_log[host.out_log.size() - 1];
+      $display("256-byte OUT DP %0d with dap_ready low answered with %s", p, answer.describe());
+      if (answer.packets() != 5'(1 - p))
+        error($sformatf("256-byte OUT DP %0d with dap_ready low answered with %s, expected NumP %0d", p,
+                        answer.describe(), 1 - p));
+      tclk_cycles(200);
+    end
+
+    // no room, so no ERDY yet
+    pclk_cycles(1000);
+    if (!host.out_wait_erdy)
+      error("ERDY on bulk OUT while both 256-byte packets sit unread in the command buffer");
+
+    dap.hold = 0;
+    for (int i = 0; i < 2000 && dap.taken < sent.size(); i++)
+      tclk_cycles(5);
+    waited = 0;
+    while (host.out_wait_erdy && waited < ERDY_BOUND) begin
+      pclk_cycles(1);
+      waited++;
+    end
+    if (host.out_wait_erdy) begin
+      error($sformatf("no ERDY on bulk OUT within %0d pclk cycles of the DAP stream taking both packets, after an ACK with NumP 0 (USB 3.2 flow control)",
+                      ERDY_BOUND));
+      host.out_wait_erdy = 0;
+    end
+    else begin
+      answer = host.out_log[host.out_log.size() - 1];
+      $display("%s %0d pclk cycles after the DAP stream took both packets", answer.describe(), waited);
+    end
+    expect_response(256, 0, sent, packets);
+  endtask
+
   task automatic run_out_commands();
     logic [63:0] sent [$];
     int packets [$];
@@ -2242,13 +2457,10 @@ module chalet_dbc_tb;
     expect_response(256, 0, sent, packets);
     tclk_cycles(200);
     expect_response(12, 2, sent, packets);
-    expect_response(256, 0, sent, packets);
     expect_response(300, 2, sent, packets);
     expect_response(1024, 2, sent, packets);
-    expect_response(256, 1, sent, packets);
     dap.hold = 0;
-    tclk_cycles(400);
-    expect_response(256, 0, sent, packets);
+    flow_control_case(sent, packets);
 
     // The host holds its credits back for up to 4,000 pclk cycles from here
     // on, longer than the CREDIT_HP timer at the trace tick, whose expiry
@@ -2283,7 +2495,6 @@ module chalet_dbc_tb;
     // The device holds back LCRD2 while it cannot queue an answer, so the
     // last DPs leave the host only after the credits return. The command
     // buffer stays full until the NRDY, which makes it the right answer.
-    host.out_wait_erdy = 1;
     host.release_credits();
     for (int i = 0; i < 4000 && host.out_log.size() < base + fillers + 1; i++)
       pclk_cycles(1);
@@ -2860,6 +3071,63 @@ module chalet_dbc_tb;
     check_read(WATERMARK, wanted, $sformatf("WATERMARK after a write of %0d", value));
   endtask
 
+  // Another domain held in reset must never hold the APB bus. A write that
+  // waits on an apply or a command must complete within APB_BOUND cycles,
+  // and the domain must then leave reset with the configuration applied.
+  localparam int APB_BOUND = 64;
+
+  task automatic bounded_write(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_limit = APB_BOUND;
+    apb_rule = $sformatf(" (%s); an APB transfer must complete while another domain is held in reset", what);
+    apb_access(1, address, value, rdata, slverr);
+    apb_limit = 2000;
+    apb_rule = "";
+    $display("%s: %0d wait states", what, apb_waits);
+    if (slverr)
+      error($sformatf("PSLVERR on %s", what));
+  endtask
+
+  task automatic writes_in_reset();
+    $display("%0t: configuration written with pclk_reset_n held low", $time);
+    @(posedge pclk);
+    #(0.3 * PCLK_PERIOD);
+    pclk_reset_n = 0;
+    pclk_cycles(8);
+    apb_write(LINK_TICK, TRAINING_LINK_TICK);
+    host.link_tick = TRAINING_LINK_TICK;
+    apb_write(LANE_ID, BENCH_LANE_ID);
+    set_lane_ids(BENCH_LANE_ID);
+    apb_write(USB_ID, {BENCH_PRODUCT, BENCH_VENDOR});
+    apb_write(CONTROL, LINK_ENABLE | TRIGGER_ENABLE);
+    bounded_write(APPLY, 1, "APPLY with pclk_reset_n low");
+    bounded_write(WATERMARK, 900, "WATERMARK write after an APPLY with pclk_reset_n low");
+    check_read(WATERMARK, 900, "WATERMARK written after an APPLY with pclk_reset_n low");
+    pclk_cycles(400);
+    #(0.3 * PCLK_PERIOD);
+    pclk_reset_n = 1;
+
+    // The link trains on the applied LINK_ENABLE and LINK_TICK and enumerates with the applied USB_ID.
+    link_up();
+
+    $display("%0t: CAPTURE_ENABLE applied and commands written with tclk_reset_n held low", $time);
+    @(posedge tclk);
+    #(0.3 * tclk_period);
+    tclk_reset_n = 0;
+    tclk_cycles(8);
+    apb_write(WATERMARK, 960);
+    apb_write(CONTROL, CAPTURE_ENABLE | LINK_ENABLE | TRIGGER_ENABLE);
+    bounded_write(APPLY, 1, "APPLY with tclk_reset_n low");
+    bounded_write(COMMAND, REARM, "first COMMAND write with tclk_reset_n low");
+    bounded_write(COMMAND, RESTART, "second COMMAND write with tclk_reset_n low");
+    tclk_cycles(400);
+    #(0.3 * tclk_period);
+    tclk_reset_n = 1;
+    wait_status(32'h1, 32'h1, 100, "CAPTURING with the CAPTURE_ENABLE applied while tclk was in reset");
+    capture_open = 1;
+  endtask
+
   task automatic run_registers();
     logic [11:0] rw_address [7];
     logic [31:0] rw_mask [7];
@@ -2932,11 +3200,8 @@ module chalet_dbc_tb;
     foreach (rw_address[i])
       check_read(rw_address[i], rw_reset[i], "after unmapped writes");
 
-    // bring up
-    configure(CAPTURE_ENABLE | LINK_ENABLE | TRIGGER_ENABLE);
-    link_up();
-    wait_status(32'h1, 32'h1, 100, "CAPTURING");
-    capture_open = 1;
+    // bring up with each destination of the configuration held in reset in turn
+    writes_in_reset();
     apb_read(STATUS, value);
     if (value[7:4] != 3 || !value[3] || !value[8] || !value[0] || value[2:1] != 0)
       error($sformatf("STATUS %08h in U0 while capturing", value));

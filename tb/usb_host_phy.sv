@@ -33,6 +33,10 @@ module usb_host_phy
   bit retry_next_in = 0;          // discard the next good IN DP and ask for it again
   bit skip_next_out_sequence = 0; // send the next OUT DP one sequence number ahead
   bit receiver_present = 1;       // answer receiver detection with 3'b011
+  int power_status_delay = 4;     // pclk cycles from a change of pipe_power_down to its pipe_phy_status
+  int detect_status_delay = 8;    // pclk cycles from pipe_tx_detect_rx rising to its pipe_phy_status
+  int detect_tries = 0;           // receiver detections started
+  string rule_case = "";          // names the bench case in every failure while set
   int response_limit = 20000;     // pclk cycles a protocol answer may take
   int recoveries = 0;
   int connections = 0;
@@ -99,6 +103,7 @@ module usb_host_phy
   bit host_gaps = 1;                 // Idle runs of varying length before the host's units
   framing_set_t hit_set = SET_NONE;  // the next framing ordered set of this kind goes out with symbols hit
   logic [3:0] hit_symbols = 4'b0000; // the symbols hit, bit 0 for symbol 0
+  int hit_value = -1;                // the hit symbols take this value after an Idle Symbol, or -1 to have bits 7 and 0 flipped
   bit hit_idle_before = 0;           // the Idle Symbol just before the next DPHSTART goes out as DPHP
   int hit_replica = 0;               // the next DPH's first (1) or second (2) replica goes out wrong
   bit dph_bad_crc = 0;               // the next DPH goes out with a bad CRC-16
@@ -144,7 +149,8 @@ module usb_host_phy
   logic [2:0] status_value[$];
   bit status_detect[$];
   bit detect_active = 0;
-  bit power_acknowledged = 0;
+  bit power_acknowledged = 0;      // the latest power state change has had its pipe_phy_status
+  int power_changes_pending = 0;
   bit detect_answered = 0;
   int detect_failures = 0;
   int detect_rise = -1;
@@ -296,7 +302,8 @@ module usb_host_phy
   logic [7:0] in_discarded[$];
   logic [4:0] out_number = 0;
   bit out_halted = 0;
-  bit out_wait_erdy = 0;
+  bit out_wait_erdy = 0;          // flow control, from an NRDY or an ACK with NumP 0 until the ERDY
+  int out_wait_start = 0;
 
   // PIPE DRIVE STATE
   int lock_loss = 0;              // cycles left with pipe_rx_valid held low
@@ -309,7 +316,10 @@ module usb_host_phy
 
   function automatic void fail(input string message);
     errors++;
-    $error("usb host: %s", message);
+    if (rule_case != "")
+      $error("usb host: %s: %s", rule_case, message);
+    else
+      $error("usb host: %s", message);
   endfunction
 
   function automatic string letter(input int index);
@@ -344,10 +354,11 @@ module usb_host_phy
     if (pipe_power_down != power_state) begin
       power_changed(power_state, pipe_power_down);
       power_state = pipe_power_down;
-      status_delay.push_back(4);
+      status_delay.push_back(power_status_delay);
       status_value.push_back(3'b000);
       status_detect.push_back(1'b0);
       power_acknowledged = 0;
+      power_changes_pending++;
       if (power_state != 2'd2)
         detect_failures = 0;
     end
@@ -355,7 +366,7 @@ module usb_host_phy
     // receiver detection in P2
     if (power_state == 2'd2 && pipe_tx_detect_rx && !detect_active) begin
       if (!power_acknowledged)
-        fail("receiver detection started before the P2 pipe_phy_status");
+        fail("pipe_tx_detect_rx rose before the pipe_phy_status of the change to P2");
       detect_active = 1;
       detect_answered = 0;
       tolerance = link_tick / 2 + 2;
@@ -364,7 +375,8 @@ module usb_host_phy
       if (detect_failures >= 8)
         fail("receiver detection tried more than 8 times without leaving Rx.Detect");
       detect_rise = cycle;
-      status_delay.push_back(8);
+      detect_tries++;
+      status_delay.push_back(detect_status_delay);
       status_value.push_back(receiver_present ? 3'b011 : 3'b000);
       status_detect.push_back(1'b1);
       if (!receiver_present)
@@ -372,7 +384,7 @@ module usb_host_phy
     end
     if (detect_active && !pipe_tx_detect_rx) begin
       if (!detect_answered)
-        fail("pipe_tx_detect_rx fell before pipe_phy_status");
+        fail("pipe_tx_detect_rx fell before the pipe_phy_status of its receiver detection");
       detect_active = 0;
     end
     if (pipe_tx_detect_rx && !pipe_tx_elec_idle && pipe_power_down != 2'd0)
@@ -385,10 +397,13 @@ module usb_host_phy
       if (status_delay[0] <= 0) begin
         phy_status_next = 1'b1;
         rx_status_next = status_value[0];
-        if (status_detect[0])
+        // A pipe_phy_status completes only the oldest change still open.
+        if (status_detect[0]) begin
           detect_answered = 1;
-        else
-          power_acknowledged = 1;
+        end else begin
+          power_changes_pending--;
+          power_acknowledged = power_changes_pending == 0;
+        end
         void'(status_delay.pop_front());
         void'(status_value.pop_front());
         void'(status_detect.pop_front());
@@ -1071,12 +1086,15 @@ module usb_host_phy
     logic [31:0] word;
     word = set_word(set);
     if (set == hit_set) begin
+      if (hit_value >= 0)
+        push_symbol(IDLE_SYMBOL);
       for (int i = 0; i < 4; i++)
         if (hit_symbols[i])
-          word[8 * i +: 8] = word[8 * i +: 8] ^ 8'h81;
+          word[8 * i +: 8] = hit_value >= 0 ? 8'(hit_value) : word[8 * i +: 8] ^ 8'h81;
       if (verbose)
         $display("usb host %0d: %s goes out as %08h", cycle, set.name(), word);
       hit_set = SET_NONE;
+      hit_value = -1;
     end
     for (int i = 0; i < 4; i++)
       push_symbol(word[8 * i +: 8], start && i == 0);
@@ -1685,6 +1703,9 @@ module usb_host_phy
       $display("usb host %0d: received header %0d %s", cycle, number, packet.describe());
     last_device_header = cycle;
 
+    if ({dw2, dw1, dw0} == PORT_CAPABILITY && tail[15:0] != PORT_CAPABILITY_CRC)
+      fail($sformatf("Port Capability LMP with CRC-16 field %04h, expected %04h (reflected, as the USB 3.2 specification places it)",
+                     tail[15:0], PORT_CAPABILITY_CRC));
     if (header_crc({dw2, dw1, dw0}) != tail[15:0] || control_crc(control[10:0]) != control[15:11]) begin
       fail($sformatf("header with bad CRC-16 or CRC-5 (%08h %08h %08h %08h)", dw0, dw1, dw2, tail));
       if (!rx_ignore) begin
@@ -1800,6 +1821,9 @@ module usb_host_phy
       fail($sformatf("link command copies differ (%08h)", word));
       return;
     end
+    if (!adv_received && command[10:0] == (LGOOD | 11'd15) && command != LGOOD_15_WORD)
+      fail($sformatf("LGOOD_15 of the device advertisement as %04h, expected %04h (CRC-5 in the USB 3.2 bit order)", command,
+                     LGOOD_15_WORD));
     if (control_crc(command[10:0]) != command[15:11]) begin
       fail($sformatf("link command %04h has a bad CRC-5", command));
       return;
@@ -2196,9 +2220,15 @@ module usb_host_phy
     out_log.push_back(packet);
     if (packet.subtype() == TP_ERDY) begin
       if (!out_wait_erdy)
-        fail("ERDY on bulk OUT without an NRDY before it");
+        fail("ERDY on bulk OUT without an NRDY or an ACK with NumP 0 before it");
+      if (packet.packets() == 5'd0)
+        fail("ERDY on bulk OUT with NumP 0");
       out_wait_erdy = 0;
     end else if (packet.subtype() == TP_ACK || packet.subtype() == TP_NRDY || packet.subtype() == TP_STALL) begin
+      if (packet.subtype() == TP_NRDY || packet.subtype() == TP_ACK && packet.packets() == 5'd0) begin
+        out_wait_erdy = 1;
+        out_wait_start = cycle;
+      end
       out_events.push_back(packet);
     end else begin
       fail($sformatf("device sent %s", packet.describe()));
@@ -2274,6 +2304,25 @@ module usb_host_phy
     end
   endfunction
 
+  // CRC SELF-CHECK
+  function automatic void check_command_word(input logic [10:0] bits, input logic [15:0] word);
+    if (control_word(bits) !== word)
+      fail($sformatf("host CRC-5 gives %s as %04h, expected %04h", command_name(bits), control_word(bits), word));
+  endfunction
+
+  initial begin
+    check_command_word(LGOOD | 11'd15, LGOOD_15_WORD);
+    check_command_word(LGOOD, LGOOD_0_WORD);
+    check_command_word(LCRD1, LCRD1_A_WORD);
+    check_command_word(LCRD2, LCRD2_A_WORD);
+    check_command_word(LRTY, LRTY_WORD);
+    check_command_word(LBAD, LBAD_WORD);
+    check_command_word(LUP, LUP_WORD);
+    if (header_crc(PORT_CAPABILITY) !== PORT_CAPABILITY_CRC)
+      fail($sformatf("host CRC-16 gives the Port Capability LMP %04h, expected %04h", header_crc(PORT_CAPABILITY),
+                     PORT_CAPABILITY_CRC));
+  end
+
   initial begin
     pipe_rx_data = 32'h0;
     pipe_rx_data_valid = 1'b0;
@@ -2316,6 +2365,10 @@ module usb_host_phy
 
   function automatic bit link_ready();
     return state == STATE_U0 && adv_received && u0_hold == 0 && !expect_port_capability && !port_configuration_pending && resend_queue.size() == 0;
+  endfunction
+
+  function automatic bit is_down();
+    return state == STATE_DOWN;
   endfunction
 
   task automatic wait_u0(input int max_cycles);
@@ -2560,9 +2613,19 @@ module usb_host_phy
     logic [4:0] number;
     bit expect_stall;
     bit skipped;
+    int waited;
     response = -1;
-    while (out_wait_erdy)
+
+    // no DP after an NRDY or an ACK with NumP 0 until its ERDY
+    waited = 0;
+    while (out_wait_erdy && waited < response_limit) begin
       @(posedge pclk);
+      waited++;
+    end
+    if (out_wait_erdy) begin
+      fail($sformatf("no ERDY on bulk OUT %0d cycles after an NRDY or an ACK with NumP 0", cycle - out_wait_start));
+      out_wait_erdy = 0;
+    end
     foreach (data[i])
       bytes.push_back(8'(data[i]));
     expect_stall = out_halted || declared_length > 256 || declared_length % 8 != 0;
@@ -2601,7 +2664,6 @@ module usb_host_phy
       end
       TP_NRDY: begin
         response = 1;
-        out_wait_erdy = 1;
         if (expect_stall)
           fail($sformatf("OUT DP of %0d bytes answered with NRDY, expected a STALL", declared_length));
       end

@@ -76,6 +76,7 @@ package usb_host_pkg;
   localparam logic [3:0] LMP_PORT_CONFIGURATION_RESPONSE = 4'd6;
 
   // CRC-16 OF A HEADER
+  // The remainder goes out reflected, its x^15 term in bit 0, as the CRC-32 does.
   function automatic logic [15:0] header_crc(input logic [95:0] header);
     logic [15:0] c;
     logic feedback;
@@ -86,26 +87,44 @@ package usb_host_pkg;
       if (feedback)
         c = c ^ 16'h100B;
     end
-    return ~c;
+    c = ~c;
+    return {<<{c}};
   endfunction
 
   // CRC-5 OF A LINK CONTROL WORD
+  // The USB 2.0 token CRC-5: bit 0 enters first, and bits 15:11 hold the
+  // inverted remainder reflected, its x^4 term in bit 11.
   function automatic logic [4:0] control_crc(input logic [10:0] bits);
     logic [4:0] c;
     logic feedback;
     c = 5'h1F;
-    for (int i = 10; i >= 0; i--) begin
+    for (int i = 0; i < 11; i++) begin
       feedback = c[4] ^ bits[i];
       c = {c[3:0], 1'b0};
       if (feedback)
         c = c ^ 5'h05;
     end
-    return ~c;
+    c = ~c;
+    return {<<{c}};
   endfunction
 
   function automatic logic [15:0] control_word(input logic [10:0] bits);
     return {control_crc(bits), bits};
   endfunction
+
+  // CRC CHECK VALUES
+  // Words in the USB 3.2 bit order. They are written out rather than
+  // computed, so that the host's CRC functions are checked against the
+  // standard and not against the RTL.
+  localparam logic [15:0] LGOOD_15_WORD = 16'h180F;
+  localparam logic [15:0] LGOOD_0_WORD = 16'h1000;
+  localparam logic [15:0] LCRD1_A_WORD = 16'hA080;
+  localparam logic [15:0] LCRD2_A_WORD = 16'h9884;
+  localparam logic [15:0] LRTY_WORD = 16'h3900;
+  localparam logic [15:0] LBAD_WORD = 16'h8980;
+  localparam logic [15:0] LUP_WORD = 16'hB400;
+  localparam logic [95:0] PORT_CAPABILITY = {32'h00000000, 32'h00000101, 32'h00000080};
+  localparam logic [15:0] PORT_CAPABILITY_CRC = 16'h9167;
 
   // CRC-32 OF A PAYLOAD
   function automatic logic [31:0] payload_crc(input logic [7:0] data[$]);
