@@ -186,10 +186,21 @@ Routing layers
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7, with M1 holding the cell pins and rails. M8 and M9 carry supply only, as straps 1.6 um wide at a 21.6 um pitch. The block may use every track of M2 to M7 across its area, so no parent signal may cross it on those layers.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2's views come from run 32, its build of the mended RTL. The block's function changes on the link and the register interface only.
+
+- USB link. The CRC-5 of link commands and the header CRC-16 now follow the standard's bit order, so a standard host accepts them. Bulk OUT sends ERDY after an ACK with NumP 0. After a pclk reset the block waits for the ``pipe_phy_status`` of each power state change before the next one, so the PHY must answer every change, including the one to P3 that a pclk reset makes.
+- Registers. An APPLY or COMMAND written while tclk or pclk is held in reset completes at once, and the status fields of a domain in reset read their reset values (interface note, sections "Registers" and "Requests that meet").
+- Outline. The die is 221.832 x 112.860 um, against 221.886 x 112.320 um.
+- Pins. Every pin keeps its edge, layer and direction. The order within the west and north groups changed for 130 of the 609 signal pins, and pin positions moved by up to 7.7 um (north edge), 7.1 um (west), 0.3 um (east) and 0.05 um (south).
+- Scan. The chain split stays 15 tclk, 8 pclk and 1 aclk, longest 402 flops.
+
 Changes from release 1.0
 ------------------------
 
-Release 1.1's views come from run 30, its build with the far leaf sink step, restarted at the ECO stage, and run 31, the clean build of the release commit in one pass, gave the same databases byte for byte. Sign-off on run 31 is open on the die area goal alone (README, "Status"). The pins and the outline are those of run 29.
+Release 1.1's views came from run 30, and run 31, the clean build of its release commit in one pass, gave the same databases byte for byte. Its pins and outline were those of run 29.
 
 - Outline. The die is 221.886 x 112.320 um, against 218.754 x 111.240 um, because the netlist grew by 2.0% in the link and the outline keeps 53% starting utilization.
 - Pins. Every pin keeps its edge, layer and direction. The order within the ATB groups on the west edge and the APB group on the north edge changed for 257 of the 609 signal pins, and pin positions moved by up to 8.6 um (north edge), 6.8 um (west), 1.7 um (south) and 0.6 um (east). The pin table and the ``place_pin`` list in ``views/`` give every position.

@@ -1062,14 +1062,14 @@ trigger      a light and a saturated trigger: acknowledge within 12 cycles, ever
 lanes        a single lane of 200 full-rate beats against the reference model frame for frame; a decoder that starts after 50 IN packets; compression corners
 flush        FLUSH with ``afvalid`` and ``afready``, flushed frames with end marks, the timed flush at FLUSH_INTERVAL 1, and timed flushes exactly 2,048 cycles apart at FLUSH_INTERVAL 2
 watermark    credits withheld until ``atready`` falls at WATERMARK 987; nothing lost when credits return. The host then takes four IN packets on one grant with every slot full and acknowledges them with one ACK with NumP 4, which must get NRDY and then ERDY once a slot is full, after which the packets go on in order and every lane decodes. The USB 3.2 standard has the host send an ACK TP for each DP, so this ACK is a case that the specification adds (see Bulk IN)
-reset_tclk   tclk reset during a DP from a slot; a beat in the first cycle after the reset; a tclk reset while pclk takes the first of two handed-over slots with a third partly written, after which both arrive whole and the third carries only trace accepted after the reset; with slots 1 and 2 held for retry and slot 3 next, packets A to D after the reset arrive in order and A does not wait for slot 3; no DAP word is sent twice and the next command arrives whole; the applied lane ID, WATERMARK and RESTART_INTERVAL still act
-reset_pclk   pclk reset while ``dap_ready`` holds a DAP packet; the PIPE shows reset within the first pclk cycle, the packet completes whole, the link trains again and the lanes restart; slots that fill before the host's first ACK get no ERDY, and the first packet after the ACK is number 0 and opens a segment on every lane; the same slot and command cases as ``reset_tclk``, and enumeration against the applied USB_ID
+reset_tclk   tclk reset during a DP from a slot; a beat in the first cycle after the reset; a tclk reset while pclk takes the first of two handed-over slots with a third partly written, after which both arrive whole and the third carries only trace accepted after the reset; with slots 1 and 2 held for retry and slot 3 next, packets A to D after the reset arrive in order and A does not wait for slot 3; no DAP word is sent twice and the next command arrives whole; the applied lane ID, WATERMARK and RESTART_INTERVAL still act OCCUPANCY reads 0 at 1 us and 3 us into a held tclk reset taken at about 760 rows.
+reset_pclk   pclk reset while ``dap_ready`` holds a DAP packet; the PIPE shows reset within the first pclk cycle, the packet completes whole, the link trains again and the lanes restart; slots that fill before the host's first ACK get no ERDY, and the first packet after the ACK is number 0 and opens a segment on every lane; the same slot and command cases as ``reset_tclk``, and enumeration against the applied USB_ID STATUS reads SS.Disabled, not in U0 and not configured during a held pclk reset; ``pclk_reset_n`` low for 15 to 17 ns at several phases against a PHY that answers 2 to 6 cycles late, each followed by one detection and Polling.
 reset_aclk   aclk reset in mid traffic; an APB access in the first cycle after it
-out_commands OUT packets of 8 to 256 bytes on the DAP stream; the framing cases: one wrong symbol in each position of DPHSTART, DPPSTART, DPPEND, HPSTART and LCSTART and DPHP in the Idle Symbol before a DPHSTART (unit taken), each replica of a good DPH wrong (ignored), a DPH with a bad CRC-16 and equal replicas (LBAD), with unequal replicas (Recovery), DPPABORT in place of the DPP and of DPPEND (ACK with the retry bit, no Recovery), two wrong symbols in DPHSTART and in DPPEND (Recovery), two wrong symbols in DPHSTART over a payload of HPSTART and a good ITP (Recovery, the ITP never acknowledged), a good DP straight behind a bad DPH (ignored until LRTY, then taken), a bad DPH with two wrong symbols in its DPPEND (Recovery), a bad DPH three times in a row (Recovery, no third LBAD), replicas of 1,100 on a good DPH (taken) and on a bad one (Recovery), a good DPH of 1,025 bytes (Recovery, no answer), DPPABORT in place of a setup DPP and of its DPPEND (ACK with the retry bit, sequence 0), DPPs of 5 to 7 bytes, and host units started at each of the 16 symbols of a data block; 8-byte OUT DPs started at each of the 16 symbols with SKP ordered sets after their first and second data blocks and at their last block boundary, so that over the 16 DPs one follows each of the first 43 of the 44 symbols, a 64-byte DP with one after its first data block and two back to back after its third, 8-byte DPs started at each symbol of the last data block before the cycle in 33 with ``pipe_rx_data_valid`` low, which then follows each of their first 16 symbols, 8-byte DPs from each start symbol with two more such cycles between their words, a 64-byte DP with five and one with all three cases, each taken whole (ACK, no Recovery, the words on the DAP stream); the host's advertisement in the data block after its first idle block at every U0 entry, while the block is still in Polling.Idle or Recovery.Idle; 12, 256, 300 and 1,024-byte packets while a command is held; retry answers, an NRDY and its ERDY while the host holds its LCRDs back, so that the block holds back its LCRD2s; Recovery inside bulk IN DPPs with OUT answers waiting and one credit of each type advertised after it, on which a header of each type with work waiting must go out within 1,500 cycles
+out_commands OUT packets of 8 to 256 bytes on the DAP stream; the framing cases: one wrong symbol in each position of DPHSTART, DPPSTART, DPPEND, HPSTART and LCSTART and DPHP in the Idle Symbol before a DPHSTART (unit taken), each replica of a good DPH wrong (ignored), a DPH with a bad CRC-16 and equal replicas (LBAD), with unequal replicas (Recovery), DPPABORT in place of the DPP and of DPPEND (ACK with the retry bit, no Recovery), two wrong symbols in DPHSTART and in DPPEND (Recovery), two wrong symbols in DPHSTART over a payload of HPSTART and a good ITP (Recovery, the ITP never acknowledged), a good DP straight behind a bad DPH (ignored until LRTY, then taken), a bad DPH with two wrong symbols in its DPPEND (Recovery), a bad DPH three times in a row (Recovery, no third LBAD), replicas of 1,100 on a good DPH (taken) and on a bad one (Recovery), a good DPH of 1,025 bytes (Recovery, no answer), DPPABORT in place of a setup DPP and of its DPPEND (ACK with the retry bit, sequence 0), DPPs of 5 to 7 bytes, and host units started at each of the 16 symbols of a data block; 8-byte OUT DPs started at each of the 16 symbols with SKP ordered sets after their first and second data blocks and at their last block boundary, so that over the 16 DPs one follows each of the first 43 of the 44 symbols, a 64-byte DP with one after its first data block and two back to back after its third, 8-byte DPs started at each symbol of the last data block before the cycle in 33 with ``pipe_rx_data_valid`` low, which then follows each of their first 16 symbols, 8-byte DPs from each start symbol with two more such cycles between their words, a 64-byte DP with five and one with all three cases, each taken whole (ACK, no Recovery, the words on the DAP stream); the host's advertisement in the data block after its first idle block at every U0 entry, while the block is still in Polling.Idle or Recovery.Idle; 12, 256, 300 and 1,024-byte packets while a command is held; retry answers, an NRDY and its ERDY while the host holds its LCRDs back, so that the block holds back its LCRD2s; Recovery inside bulk IN DPPs with OUT answers waiting and one credit of each type advertised after it, on which a header of each type with work waiting must go out within 1,500 cycles Two 256-byte DPs with ``dap_ready`` low (ACK NumP 1, then NumP 0) and ERDY once the DAP stream has taken them; DPHSTART, HPSTART and LCSTART after an Idle Symbol with one symbol read as EPF, each taken at its own first symbol.
 link_errors  header and DPP CRC errors, LBAD, a lost LGOOD, forced Recovery with an unknown control block after the host's seventh TS1 (the block sends no TS2 before eight more ordered sets), U3 suspend and wake, one TS1 in U0 and 16 SKP ordered sets with a bad first byte (dropped, no Recovery, traffic goes on), one SDS with a bad first byte (no Recovery), idle blocks of 0x00 from the host in Recovery.Idle for 3,000 cycles (no unit from the block, STATUS reads Recovery, then U0 on true idle blocks), Hot Reset with IN DPHs sent and their LGOODs held back and the host's advertisement sent while the block is still in the Hot Reset exit, after which the block advertises LGOOD_15 and four credits of each type, its first header has sequence number 0, no header comes again with the delayed bit, no DP repeats the data of a held one, and every lane's first frame is a restart frame; trace still decodes whole; then the advertised LGOOD lost after a forced Recovery, which must end in a second Recovery and resumed traffic; then a link loss with every slot sent and unacknowledged, after which no held packet reaches the host again and every lane's first frame is a restart frame, and the same after Recovery and SS.Inactive time out into Rx.Detect; then idle blocks of 0x00 from the host in Recovery.Idle at the training tick of 20 cycles until the Recovery.Idle time-out, which must come 1,999 to 2,000 ticks after the block's SDS and lead to SS.Inactive (electrical idle in P0, STATUS reads 7) and through Rx.Detect to Polling, after which trace flows again and every lane's first frame is a restart frame; the link rules, each of which must start Recovery: LGOOD_n for the header after the next one expected, LCRD1_A, LGO_U1 or LGO_U3 ahead of the host's LGOOD advertisement, an ITP before the block has advertised, an OUT DPH before its first LCRD2, the third bad header in a row (but not a bad header, a good one and two bad ones), an LGOOD for a header never sent, and CREDIT_HP with no credit of either type after an advertisement
-registers    reset values, LINK_TICK of at least 313 so that PENDING_HP lasts 10 us, access types, PSLVERR, writes during APPLY, COMMAND one-shots, WATERMARK writes of 987, 988, 2,047 and all ones
+registers    reset values, LINK_TICK of at least 313 so that PENDING_HP lasts 10 us, access types, PSLVERR, writes during APPLY, COMMAND one-shots, WATERMARK writes of 987, 988, 2,047 and all ones; APPLY, WATERMARK and two COMMAND writes complete within the bound while pclk or tclk is held in reset, and the domain then runs with the configuration applied meanwhile
 ============ ===========================================================================================================================================================================================================================================================================================================================================================================
 
 Sign-off takes at most twelve bench runs, so the framing cases of the design review run inside ``out_commands``, and every run exercises the host's start positions, Idle runs and the checks on each unit the block sends. The Recovery.Idle time-out is waited for in full, 2,000 ticks, at the training tick of 20 cycles, since the LTSSM section lets the testbench shorten the tick and the RTL fixes the count of ticks. It takes 40,000 cycles (128 us). At the reset tick it would take 2 ms of simulated time, about 20 to 35 seconds at the bench's speed, which would not leave the whole bench within the 40 seconds that sign-off allows all runs together.
 
-The host model checks every packet, CRC, sequence number, credit and ordered set it receives, and the host-side decoder demultiplexes the IN payload and decodes every lane from its restart frames against the beats that the ATB masters saw accepted. The testbench cannot look inside the block, so the eight-cycle bound from port register to SRAM write is checked by the unit bench of the trace path and, in the ``trigger`` run, by the order of the trigger frame against the last kept beats. The three cases found by the protocol models are in ``link_errors`` (the advertised LGOOD lost after Recovery), ``reset_tclk`` (a tclk reset while pclk takes a slot) and ``reset_pclk`` (a slot that is full before the host's first ACK).
+The host model checks its own CRC-5 and CRC-16 at the start of every run against link words and a header CRC written out from the USB 3.2 specification (LGOOD_15 0x180F, LBAD 0x8980, Port Capability 0x9167 among them). It checks every packet, CRC, sequence number, credit and ordered set it receives, and the host-side decoder demultiplexes the IN payload and decodes every lane from its restart frames against the beats that the ATB masters saw accepted. The testbench cannot look inside the block, so the eight-cycle bound from port register to SRAM write is checked by the unit bench of the trace path and, in the ``trigger`` run, by the order of the trigger frame against the last kept beats. The three cases found by the protocol models are in ``link_errors`` (the advertised LGOOD lost after Recovery), ``reset_tclk`` (a tclk reset while pclk takes a slot) and ``reset_pclk`` (a slot that is full before the host's first ACK).

@@ -494,6 +494,33 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - 0
      - 68%
+   * - 32
+     - 96a2601 trial (every release 1.2 mend but the configuration crossing's), eight threads
+     - stopped at the tree (no level-5 tclk buffer by its old name), then to global route after e36ce1b
+     - not read
+     - -37.1 / -95.7 (global route)
+     - +16.8
+     - 0
+     - n/a
+     - 68%
+   * - 32
+     - 99cdb0b, release 1.2 clean build, twelve threads; ECO restarted for the far scan enable loads (188facf)
+     - sign-off on 60feecc: FAIL on port register skew (1 of 413, 0.26 ps over), open on die area (28 passed)
+     - 69,175
+     - +10.0 / 0 (func, SS; capture +5.8)
+     - +9.3 (FF, shift)
+     - 0
+     - 0
+     - 68%
+   * - 32
+     - the same build, ECO restarted again with the port register step (ebfe105)
+     - sign-off on bdd5b55: OPEN on die area alone (29 passed); the own clock report misses tclk skew (85.5 ps against 80)
+     - 69,185
+     - +10.3 / 0 (func, SS; capture +5.8)
+     - +7.5 (FF, every mode)
+     - 0
+     - 0
+     - 68%
 
 Records:
 
@@ -514,7 +541,8 @@ Records:
 - Scan chain split: run 22, the split of the chains among the domains by their flop counts, from synthesis to global route with the shift simulation after stitching.
 - Crossing bounds between clocks: run 23, the crossings of func and capture bounded between clocks and held to the register lists, and the trial of the shift and capture timing models.
 - Release 1.1: runs 24 and 25 to the clock tree for the tclk skew of runs 19 and 21, run 26 with the Gen 2 framing to placement, run 27 stopped after placement, run 28, the clean build of release 1.1 stopped in the ECO, run 29, the clean build of release 1.1 in one pass to sign-off, run 30, the far leaf sinks from the tree to sign-off, restarted at the ECO, and run 31, the clean build of release 1.1 in one pass to sign-off and the release run.
+- Release 1.2: run 32, the trial of 96a2601 to global route and the clean build of release 1.2 with its two ECO restarts and sign-off runs.
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
-The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 31's final database (release 1.1), with the standard cells coloured by unit. Both are drawn by ``scripts/layout_picture.py``.
+The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 32's final database (release 1.2), with the standard cells coloured by unit. Both are drawn by ``scripts/layout_picture.py``.
