@@ -21,7 +21,16 @@ With the RTL of 1f423ee and this bench, every one of the twelve runs fails at th
 
     usb host: LGOOD_15 of the device advertisement as f00f, expected 180f (CRC-5 in the USB 3.2 bit order)
 
-Because that check stops every run first, the other five cases were not each seen to fail on the RTL of 1f423ee with this bench. On the mended RTL (60feecc) ``signoff run --only design,bench`` passes 18 of 18 items with 28.32 payload bits per pclk, and the longest run (``link_errors``) simulates in 9.2 s.
+Because that check stops every run first, the other five cases were seen failing on the RTL of 1f423ee only with a scratch copy of the host in the old CRC order, which is not committed. Each failed at its own check::
+
+    no ERDY on bulk OUT within 2000 pclk cycles of the DAP stream taking both packets, after an ACK with NumP 0 (USB 3.2 flow control)
+    ...: pipe_tx_detect_rx rose before the pipe_phy_status of the change to P2
+    SET_DPHSTART with symbol 2 as 36 after an Idle Symbol, to be taken at its own first symbol: device entered Recovery (TS1 received in U0)
+    APB access to 010 not complete within 64 aclk cycles (WATERMARK write after an APPLY with pclk_reset_n low); an APB transfer must complete while another domain is held in reset
+    OCCUPANCY 755 1 us into a tclk reset, expected the reset value 0
+    STATUS 00000139 1 us into a pclk reset: LINK_U0 1, CONFIGURED 1, LTSSM state 3, expected the reset values (SS.Disabled, 0)
+
+The short pclk reset case failed on 2 of its 45 resets there (15 ns at phases 0.05 and 0.25 with every ``pipe_phy_status`` 6 cycles late), fewer than the 20 to 40% that a slower PHY model gave. The HPSTART and LCSTART patterns and the ERDY case were reached by skipping the cases before them in ``out_commands``. On the mended RTL (60feecc) ``signoff run --only design,bench`` passes 18 of 18 items with 28.32 payload bits per pclk, and the longest run (``link_errors``) simulates in 9.2 s.
 
 Run 32
 ------
@@ -109,4 +118,4 @@ Not run
 - The release run, since the die is open and the release run allows nothing open.
 - ``make model``. The Murphi models have no bulk OUT flow control.
 - A clean build in one pass of the final commit. Run 32 was restarted twice at the ECO stage, and the stages before it ran once.
-- The five cases other than the CRC, each on the RTL of 1f423ee with the committed bench, because the CRC check stops every run first.
+- The five cases other than the CRC, each on the RTL of 1f423ee with the committed bench, because the CRC check stops every run first (they were run with a scratch host in the old CRC order).

@@ -139,7 +139,7 @@ Open:
 - A framing set whose preceding symbol equals its own first framing symbol, with a wrong EPF or with its second or third symbol read as EPF, is still taken one symbol early. No rule can tell a wrong EPF there from a set one symbol earlier, and between units that symbol is an Idle Symbol, so a second error is needed.
 - A pclk reset shorter than aclk's view of it can let pclk load its shadows on the withdrawn APPLY request and then again on the next one, and a COMMAND written as a short tclk reset ends can still act. Neither was seen in 300 random meetings of writes and resets in a scratch simulation, which is not committed.
 - A REARM that reaches tclk at the very edge that marks the trigger clears the stopped state, so STATUS shows capture running, while the ATB ports keep dropping beats until the next REARM or capture start. The specification's REARM sentence holds from the next edge on. Found by reading the RTL and a scratch simulation, and not mended in this release.
-- The bench's five cases other than the CRC were each written to fail on the RTL of release 1.1, but with the committed bench every run stops first at the CRC-5 of the first link command, so those five were not each seen failing on that RTL with this bench.
+- With the committed bench every run stops first at the CRC-5 of the first link command on the RTL of release 1.1. The other five cases were each seen failing at their own check on that RTL only with a scratch copy of the host in the old CRC order, which is not committed. The short pclk reset case fails there on 2 of its 45 resets (15 ns at phases 0.05 and 0.25 with every `pipe_phy_status` 6 cycles late).
 - `make model` was not run on release 1.2. The Murphi models have no bulk OUT flow control, so the ERDY mend is outside them.
 - The bench builds in Verilator only.
 - The specification's port budgets leave some ports and modes without an entry. `signoff/chalet_dbc.toml` adds three entries, each with its reason, so that every port has a driver, a load and a budget in every mode.
