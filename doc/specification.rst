@@ -216,7 +216,7 @@ Trace path rules settled in the design
 - A capture start drops unread rows, clears FRAMES, TRIGGERED and TRIGGER_NO_ROOM. FRAMES counts lane and trigger rows as they enter the bank registers. CAPTURING means capture is enabled and the buffer is not stopped.
 - While tclk sees pclk in reset or the link's restart hold, the tclk side restarts. The protocol layer raises the hold at the end of a Hot Reset and when the link falls to SS.Disabled, Rx.Detect or SS.Inactive after it has reached U0, so every link loss restarts the tclk side as a Hot Reset does. It drops buffered rows and rows in flight, and the drain and packet writer start again at slot 0 with every ``full`` low. The lanes get a restart pulse as the restart begins, which closes their segments, and every port then accepts and drops beats as while capture is stopped. A second pulse as the restart ends opens the new segments, and only this one raises ``atbN_syncreq``. A restart lasts at least 16 tclk cycles, even after a shorter pclk reset, so every row of an old segment is written within the eight-edge bound while the buffer is still being emptied. The first frame of every lane that reaches the buffer after a restart is therefore its restart frame.
 - The ``busy`` and ``done`` synchronizers are never cleared, and ``full`` with the slot pointer clears only while pclk is seen in reset, so a tclk reset never reorders or overwrites a slot that was handed over.
-- A trigger with no room sets both TRIGGERED and TRIGGER_NO_ROOM and is acknowledged on the next cycle, as is a trigger that does nothing. A REARM during a trigger clears the flags and lets the sequence finish. Beats accepted after the trigger edge are dropped until the REARM reaches tclk, and kept from then on.
+- A trigger with no room sets both TRIGGERED and TRIGGER_NO_ROOM and is acknowledged on the next cycle, as is a trigger that does nothing. A REARM during a trigger clears the flags and lets the sequence finish. Beats accepted after the trigger edge are dropped until the REARM reaches tclk, and kept from then on. A REARM or a capture start that reaches tclk in the cycle after the trigger edge wins over the trigger. TRIGGERED then stays clear and CAPTURING set, the trigger frame and ``cti_trigger_ack`` follow as for any trigger, and beats are kept as after any other REARM.
 
 Command path
 ~~~~~~~~~~~~

@@ -73,7 +73,9 @@ module dbc_atb_port #(
   assign open = flush || cmd_restart || cmd_rearm || capture_rise || trigger;
 
   // Dropped after the trigger edge until re-arm or a new capture
-  assign halted_next = trigger || (halted_q && !cmd_rearm && !capture_rise);
+  // A re-arm or capture start in the cycle of the trigger mark wins, as it
+  // does for the stopped flag in the trigger control.
+  assign halted_next = (trigger || halted_q) && !cmd_rearm && !capture_rise;
   assign discard = !cfg_capture_enable || stopped || halted_next;
 
   always_ff @(posedge tclk) begin
