@@ -136,37 +136,211 @@ foreach inst $controllers {
   $inst setPlacementStatus PLACED
 }
 
-# LAST INNER TCLK LEVEL AT ITS LOADS
-# The tree builder leaves most level-5 tclk buffers at the H-tree's branch
-# points in the channel between the SRAM columns, up to 105 um from the leaf
-# buffers that they drive, and those long leaf feeds gave run 16 its 91 ps
-# of tclk skew. Each goes to the centre of its loads instead. The tree
-# builder names them clkbuf_5_N_0 or clkbuf_5_N__f, depending on the netlist.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_5_[0-9]+_(0|_f)_tclk_root$} [$inst getName]]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+# PLACEMENT ON THE PATH
+# A buffer that this stage places goes to the centre of its loads, pulled
+# into the box that every shortest path from its driver to one of its loads
+# crosses. Each driver-to-load path through the buffer is then as short as
+# the direct one, however far the loads' centre lies from the driver.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_centre [$iterm getInst]]
     }
   }
-  if {$count} {
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    incr moved
+  error "net [$net getName] has no driving cell"
+}
+
+proc clamp {value low high} {
+  return [expr {$value < $low ? $low : ($value > $high ? $high : $value)}]
+}
+
+proc place_on_path {inst driver_net load_iterms} {
+  set count [llength $load_iterms]
+  if {!$count} {
+    error "[$inst getName] has no loads to place by"
+  }
+  lassign [net_driver_centre $driver_net] driver_x driver_y
+  lassign [inst_centre [[lindex $load_iterms 0] getInst]] x y
+  set low_x [expr {min($x, $driver_x)}]
+  set high_x [expr {max($x, $driver_x)}]
+  set low_y [expr {min($y, $driver_y)}]
+  set high_y [expr {max($y, $driver_y)}]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $load_iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    set low_x [expr {max($low_x, min($x, $driver_x))}]
+    set high_x [expr {min($high_x, max($x, $driver_x))}]
+    set low_y [expr {max($low_y, min($y, $driver_y))}]
+    set high_y [expr {min($high_y, max($y, $driver_y))}]
+  }
+  set x [clamp [expr {$sum_x / $count}] $low_x $high_x]
+  set y [clamp [expr {$sum_y / $count}] $low_y $high_y]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+}
+
+proc input_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# LAST INNER LEVEL IN GROUPS
+# The tree builder clusters the leaf buffers under its last inner level
+# loosely. One tclk buffer of that level drove leaves 115 um apart, on both
+# sides of the SRAM columns, and wherever it stood, some of them hung on a
+# long loaded wire. The loads of every such buffer are grouped so that no
+# group spans more than 60 um in x and y together, and each group but the
+# largest gets a new buffer. Each buffer of the level is fed from the input
+# net of that level whose driver stands nearest its group, so every leaf
+# keeps its level, and is then placed on the path to its group.
+proc drives_buffer {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [input_loads $net] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc last_inner_buffers {net} {
+  set found {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || ![drives_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set inner 0
+    foreach load [input_loads $output] {
+      if {[drives_buffer [$load getInst]]} {
+        set inner 1
+      }
+    }
+    if {$inner} {
+      lappend found {*}[last_inner_buffers $output]
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc group_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc load_groups {iterms limit} {
+  set groups [lmap iterm $iterms {list $iterm}]
+  while {[llength $groups] > 1} {
+    set best ""
+    for {set first 0} {$first < [llength $groups]} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+        set span [group_span [concat [lindex $groups $first] [lindex $groups $second]]]
+        if {$best eq "" || $span < [lindex $best 0]} {
+          set best [list $span $first $second]
+        }
+      }
+    }
+    lassign $best span first second
+    if {$span > $limit} {
+      break
+    }
+    set merged [concat [lindex $groups $first] [lindex $groups $second]]
+    set groups [lreplace [lreplace $groups $second $second] $first $first $merged]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
+proc nearest_feed {feeds iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set best ""
+  foreach feed $feeds {
+    lassign [net_driver_centre $feed] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $feed]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set group_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+set inner_count 0
+set new_groups 0
+set refed 0
+set farthest 0
+foreach clock {tclk pclk} {
+  set inner [last_inner_buffers [dict get $roots $clock]]
+  set feeds [lsort -unique [lmap inst $inner {[$inst findITerm A] getNet}]]
+  foreach inst $inner {
+    set groups [load_groups [input_loads [[$inst findITerm Y] getNet]] $group_limit]
+    set input [[$inst findITerm A] getNet]
+    set feed [nearest_feed $feeds [lindex $groups 0]]
+    if {$feed ne $input} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $feed
+      set input $feed
+      incr refed
+    }
+    set distance [place_on_path $inst $input [lindex $groups 0]]
+    set farthest [expr {max($farthest, $distance)}]
+    foreach group [lrange $groups 1 end] {
+      set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_group_$new_groups]
+      set group_net [odb::dbNet_create $block clknet_group_$new_groups]
+      $group_net setSigType CLOCK
+      set feed [nearest_feed $feeds $group]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $group_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      set distance [place_on_path $buffer $feed $group]
+      set farthest [expr {max($farthest, $distance)}]
+      $buffer setPlacementStatus PLACED
+      incr new_groups
+    }
+    incr inner_count
   }
 }
-if {!$moved} {
-  error "no level-5 tclk buffer found to move"
+if {!$inner_count} {
+  error "no last inner tree level found"
 }
-puts "CTS level-5 tclk buffers moved to their loads: $moved"
+puts [format "CTS last inner level: %d buffers, %d new for groups, %d fed from a nearer net, at most %.1f um from their drivers" \
+  $inner_count $new_groups $refed [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
 # FAR LEAF SINKS
 # A leaf cluster can span a bank macro, with flops on both sides of it. The
@@ -176,13 +350,10 @@ puts "CTS level-5 tclk buffers moved to their loads: $moved"
 # and their clock pins reached 86.7 ps of slew at TT against the 60 ps limit,
 # with the next worst clock pin at 37.3 ps. Sinks more than 35 um from their
 # leaf buffer, a distance that no sink of a cluster of 40 um diameter has
-# from a buffer at its centre, go to a new leaf buffer at their own centre,
-# one for each side of the old buffer on which they lie. The new buffer is
-# fed from the old buffer's input net, so the sinks keep their tree level.
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# from a buffer at its centre, go to a new leaf buffer placed on the path
+# to them, one for each side of the old buffer on which they lie. The new
+# buffer is fed from the old buffer's input net, so the sinks keep their
+# tree level.
 set far_limit [expr {35 * [$block getDbUnitsPerMicron]}]
 set leaf_nets {}
 foreach net [$block getNets] {
@@ -223,13 +394,6 @@ foreach net $leaf_nets {
     dict lappend sides $side $iterm
   }
   dict for {side iterms} $sides {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [inst_centre [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set count [llength $iterms]
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_groups]
     set split_net [odb::dbNet_create $block clknet_split_$split_groups]
@@ -240,11 +404,12 @@ foreach net $leaf_nets {
       $iterm disconnect
       $iterm connect $split_net
     }
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    place_on_path $buffer [[$buffer findITerm A] getNet] $iterms
     $buffer setPlacementStatus PLACED
+    lassign [inst_centre $buffer] x y
     puts [format "CTS %d sinks of %s, %s of its buffer, to %s at (%.1f, %.1f)" $count [$net getName] $side \
-      [$buffer getName] [expr {double($sum_x) / $count / [$block getDbUnitsPerMicron]}] \
-      [expr {double($sum_y) / $count / [$block getDbUnitsPerMicron]}]]
+      [$buffer getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     incr split_groups
     incr split_sinks $count
   }
