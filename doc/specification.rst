@@ -922,11 +922,11 @@ Every tree is built from ``BUFx12f`` in SLVT, as root and as tree buffer. An RVT
 
 The tree builder clusters up to 25 sinks within 40 um and routes the clock nets on M4 to M7, with wire parasitics estimated on M5. The controllers stay where placement put them, beside their pins, and are locked while the tree is built. Left free, a root mux was pulled to the middle of its tree, which put 50 um of wire behind the port driver and the shift mux. After the tree, the first buffer of the tclk and pclk trees is moved beside its root mux, so that a tree buffer drives the trunk.
 
-The builder can give one buffer of its last inner level leaf buffers that lie far apart. After the tree, the loads of each such buffer of tclk and pclk are grouped so that no group spans more than 60 um in x and y together, and each group but the largest gets a buffer of its own. Every buffer of that level is fed from the level's input net whose driver is nearest its group, so each leaf keeps its depth. A buffer that the stage places goes to the centre of its loads, pulled into the box that every shortest path from its driver to one of its loads crosses, so no path through it is longer than the direct one.
+The builder can give one buffer of its last inner level leaf buffers that lie far apart. After the tree, the loads of each such buffer of tclk and pclk are grouped so that no group spans more than 60 um in x and y together, and each group but the largest gets a buffer of its own. Every buffer of that level is fed from the level's input net whose driver is nearest its group, so each leaf keeps its depth, but no net takes more buffers of the level than the most that the builder gave one net. An SRAM clock pin's own buffer is fed in the same way from the leaf buffers' input net whose driver is nearest. A buffer that the stage places goes to the centre of its loads, pulled into the box that every shortest path from its driver to one of its loads crosses, so no path through it is longer than the direct one.
 
 A leaf cluster can span a bank macro, with flops on both sides of it. The builder then places the leaf buffer inside the macro, and legalization moves it to one side, far from the flops on the other. Sinks more than 35 um from their leaf buffer are therefore moved to a new leaf buffer, placed in the same way, one for each side of the old buffer, fed from the old buffer's input net so that they keep their tree level. On run 29, which had no such step, six bank stage flops stood 40 to 51 um from their buffer across the west bank macros and saw 86.7 ps of clock slew at TT against the limit of 60 ps.
 
-The tree builder would put the SRAM clock pins on a tree of their own, clocked well ahead of the flops. Their pins are therefore taken off the roots before the tree is built. Afterwards each pin gets its own buffer at the pin, of the leaf buffer's type, fed from the input net of the nearest leaf buffer of its clock. An SRAM is thus clocked at the leaf level with the flops around it. The two-clock SRAMs have one pin on each of their trees.
+The tree builder would put the SRAM clock pins on a tree of their own, clocked well ahead of the flops. Their pins are therefore taken off the roots before the tree is built. Afterwards each pin gets its own buffer at the pin, of the leaf buffer's type, fed as above. An SRAM is thus clocked at the leaf level with the flops around it. The two-clock SRAMs have one pin on each of their trees.
 
 Insertion is the latest rising-edge arrival at any register or SRAM clock pin below the root mux, counted from the block pin and taken with the mode's derates. Skew is the spread between the latest and the earliest of those arrivals. A project script measures both for tclk and pclk in func and capture, at the slow and fast corners, once after the tree with placement parasitics and again on the final database with extracted parasitics. The same script reports the latest ``scan_enable`` arrival at an SE pin in capture.
 

@@ -206,7 +206,9 @@ proc input_loads {net} {
 # group spans more than 60 um in x and y together, and each group but the
 # largest gets a new buffer. Each buffer of the level is fed from the input
 # net of that level whose driver stands nearest its group, so every leaf
-# keeps its level, and is then placed on the path to its group.
+# keeps its level, and is then placed on the path to its group. A net takes
+# no more buffers of the level than the most that the builder gave one net,
+# because a driver that collected 13 of them gave its leaves 20 ps more.
 proc drives_buffer {inst} {
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
@@ -276,7 +278,7 @@ proc load_groups {iterms limit} {
   return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
 }
 
-proc nearest_feed {feeds iterms} {
+proc loads_centre {iterms} {
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
@@ -284,8 +286,10 @@ proc nearest_feed {feeds iterms} {
     incr sum_x $x
     incr sum_y $y
   }
-  set x [expr {$sum_x / [llength $iterms]}]
-  set y [expr {$sum_y / [llength $iterms]}]
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc nearest_feed {feeds x y} {
   set best ""
   foreach feed $feeds {
     lassign [net_driver_centre $feed] driver_x driver_y
@@ -294,7 +298,7 @@ proc nearest_feed {feeds iterms} {
       set best [list $distance $feed]
     }
   }
-  return [lindex $best 1]
+  return $best
 }
 
 set group_limit [expr {60 * [$block getDbUnitsPerMicron]}]
@@ -304,11 +308,18 @@ set refed 0
 set farthest 0
 foreach clock {tclk pclk} {
   set inner [last_inner_buffers [dict get $roots $clock]]
-  set feeds [lsort -unique [lmap inst $inner {[$inst findITerm A] getNet}]]
+  set taken [dict create]
+  foreach inst $inner {
+    dict incr taken [[$inst findITerm A] getNet]
+  }
+  set feed_limit [tcl::mathfunc::max {*}[dict values $taken]]
   foreach inst $inner {
     set groups [load_groups [input_loads [[$inst findITerm Y] getNet]] $group_limit]
     set input [[$inst findITerm A] getNet]
-    set feed [nearest_feed $feeds [lindex $groups 0]]
+    dict incr taken $input -1
+    set open_feeds [dict keys [dict filter $taken script {feed count} {expr {$count < $feed_limit}}]]
+    set feed [lindex [nearest_feed [lsort -unique [concat $open_feeds [list $input]]] {*}[loads_centre [lindex $groups 0]]] 1]
+    dict incr taken $feed
     if {$feed ne $input} {
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $feed
@@ -321,7 +332,12 @@ foreach clock {tclk pclk} {
       set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_group_$new_groups]
       set group_net [odb::dbNet_create $block clknet_group_$new_groups]
       $group_net setSigType CLOCK
-      set feed [nearest_feed $feeds $group]
+      set open_feeds [dict keys [dict filter $taken script {feed count} {expr {$count < $feed_limit}}]]
+      if {![llength $open_feeds]} {
+        set open_feeds [list $input]
+      }
+      set feed [lindex [nearest_feed $open_feeds {*}[loads_centre $group]] 1]
+      dict incr taken $feed
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $group_net
       foreach iterm $group {
@@ -339,8 +355,35 @@ foreach clock {tclk pclk} {
 if {!$inner_count} {
   error "no last inner tree level found"
 }
-puts [format "CTS last inner level: %d buffers, %d new for groups, %d fed from a nearer net, at most %.1f um from their drivers" \
-  $inner_count $new_groups $refed [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+
+# A buffer above that level can lose all its loads to nearer feeds. It goes,
+# with any buffer above it that is then left without loads.
+set removed_buffers 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || (![llength [input_loads $output]] && ![llength [$output getBTerms]])} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed_buffers
+  }
+}
+puts [format "CTS last inner level: %d buffers, %d new for groups, %d fed from a nearer net, at most %.1f um from their drivers; %d buffers left without loads removed" \
+  $inner_count $new_groups $refed [expr {double($farthest) / [$block getDbUnitsPerMicron]}] $removed_buffers]
 
 # FAR LEAF SINKS
 # A leaf cluster can span a bank macro, with flops on both sides of it. The
@@ -420,9 +463,9 @@ if {![llength $leaf_nets]} {
 puts "CTS far leaf sinks: $split_sinks sinks of [llength $leaf_nets] leaf nets to $split_groups new leaf buffers"
 
 # SRAMS ON THE REGISTER TREES
-# Each SRAM clock pin gets a buffer of its own at the pin, fed from the input
-# net of the nearest leaf buffer, so that it is clocked at the leaf level with
-# the flops around it.
+# Each SRAM clock pin gets a buffer of its own at the pin, fed from the leaf
+# buffers' input net whose driver is nearest, so that it is clocked at the
+# leaf level with the flops around it.
 proc drives_register {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -451,9 +494,9 @@ proc leaf_buffers {net} {
   return $found
 }
 
-set leaves [dict create]
+set feeds [dict create]
 dict for {clock root} $roots {
-  dict set leaves $clock [leaf_buffers $root]
+  dict set feeds $clock [lsort -unique [lmap leaf [leaf_buffers $root] {[$leaf findITerm A] getNet}]]
 }
 set index 0
 foreach entry $macro_pins {
@@ -462,29 +505,26 @@ foreach entry $macro_pins {
   if {!$valid} {
     error "[[$iterm getInst] getName] has no clock pin shape"
   }
-  set nearest ""
-  set best 0
-  foreach leaf [dict get $leaves $clock] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  if {$nearest eq ""} {
+  if {![llength [dict get $feeds $clock]]} {
     error "no leaf buffer on the $clock tree"
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
+  lassign [nearest_feed [dict get $feeds $clock] $pin_x $pin_y] distance feed
+  set driver ""
+  foreach feed_iterm [$feed getITerms] {
+    if {[$feed_iterm isOutputSignal]} {
+      set driver [$feed_iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "CTS %s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    $clock [$nearest getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+  puts [format "CTS %s/%s on %s, fed by %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $clock [$driver getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
   incr index
 }
 set_dont_use $clock_buffer
