@@ -1058,7 +1058,7 @@ run          what it checks
 ============ ===========================================================================================================================================================================================================================================================================================================================================================================
 workload     link training, enumeration, four lanes of partly compressible trace with the host granting; prints the sustained IN payload per pclk cycle (at least 27) and gives the activity for power; then 4,100 data blocks of back-to-back 1,024-byte DPs, all 1,024 bytes, with two SKP ordered sets owed at once at least once
 saturate     four ports sending never-repeating full beats every cycle for 2,000 cycles; every accepted beat decodes
-trigger      a light and a saturated trigger: acknowledge within 12 cycles, every beat at or before the trigger edge decodes and none after, then re-arm
+trigger      a light and a saturated trigger: acknowledge within 12 cycles, every beat at or before the trigger edge decodes and none after, then re-arm; then ``cti_trigger`` raised 0 to 47 tclk cycles after the setup phase of a REARM write, and again until the REARM reaches tclk in the cycle after the trigger edge at least once (one ``atbN_syncreq`` cycle for both opens). Where STATUS then reads CAPTURING and not TRIGGERED, beats offered afterwards must decode, and where it reads TRIGGERED they are dropped until the next REARM
 lanes        a single lane of 200 full-rate beats against the reference model frame for frame; a decoder that starts after 50 IN packets; compression corners
 flush        FLUSH with ``afvalid`` and ``afready``, flushed frames with end marks, the timed flush at FLUSH_INTERVAL 1, and timed flushes exactly 2,048 cycles apart at FLUSH_INTERVAL 2
 watermark    credits withheld until ``atready`` falls at WATERMARK 987; nothing lost when credits return. The host then takes four IN packets on one grant with every slot full and acknowledges them with one ACK with NumP 4, which must get NRDY and then ERDY once a slot is full, after which the packets go on in order and every lane decodes. The USB 3.2 standard has the host send an ACK TP for each DP, so this ACK is a case that the specification adds (see Bulk IN)

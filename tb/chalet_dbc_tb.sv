@@ -249,6 +249,7 @@ module chalet_dbc_tb;
 
   // BENCH STATE
   string test_name = "workload";
+  bit open_watch;
   int errors;
   longint tclk_cycle;
   bit capture_open;
@@ -322,7 +323,9 @@ module chalet_dbc_tb;
       end
       if (syncreq[l] && !syncreq_last[l])
         syncreq_pulses[l]++;
-      if (syncreq[l] && syncreq_last[l] && tclk_reset_n)
+      // A REARM a cycle off the trigger mark opens two segments back to back,
+      // and the REARM trials count those cycles themselves.
+      if (syncreq[l] && syncreq_last[l] && tclk_reset_n && !open_watch)
         error($sformatf("syncreq on lane %0d high for more than one cycle", l));
       syncreq_last[l] <= syncreq[l];
     end
@@ -832,10 +835,102 @@ module chalet_dbc_tb;
     drop_after = NEVER;
   endtask
 
+  // REARM AGAINST THE TRIGGER EDGE
+  // Every open of a segment raises syncreq for a cycle, so a REARM that
+  // reaches tclk in the cycle of the trigger mark leaves one syncreq cycle on
+  // each lane, and one a cycle or more off leaves two.
+  longint open_cycles [LANES][$];
+
+  always @(posedge tclk)
+    if (open_watch)
+      for (int l = 0; l < LANES; l++)
+        if (syncreq[l])
+          open_cycles[l].push_back(tclk_cycle);
+
+  // The trigger rises offset tclk cycles after the setup phase of the REARM
+  // write. Returns the STATUS flags and the cycles from the trigger's open to
+  // the REARM's, negative when the REARM came first. The ports stay idle
+  // until STATUS is read, so that syncreq shows the two opens alone and no
+  // beat is accepted while the bench cannot tell whether it is kept.
+  task automatic rearm_trial(int offset, output logic [1:0] flags, output int lead);
+    int latency;
+    int frames;
+    int gap;
+    logic [31:0] status;
+    frames = decoder.trigger_frames;
+    for (int l = 0; l < LANES; l++)
+      open_cycles[l].delete();
+    open_watch = 1;
+    fork
+      command(REARM);
+      begin
+        wait (apb_psel && !apb_penable && apb_paddr == COMMAND);
+        tclk_cycles(offset);
+        trigger(latency);
+      end
+    join
+    tclk_cycles(20);
+    apb_read(STATUS, status);
+    apb_read(STATUS, status);
+    open_watch = 0;
+    flags = status[1:0];
+    wait_trigger_frames(frames + 1);
+
+    gap = -1;
+    if (open_cycles[0].size() == 1)
+      gap = 0;
+    else if (open_cycles[0].size() == 2)
+      gap = int'(open_cycles[0][1] - open_cycles[0][0]);
+    for (int l = 1; l < LANES; l++)
+      if (open_cycles[l] != open_cycles[0])
+        error($sformatf("offset %0d: lanes 0 and %0d open segments in different cycles", offset, l));
+    if (gap < 0)
+      error($sformatf("offset %0d: %0d syncreq cycles for a REARM and a trigger", offset, open_cycles[0].size()));
+    lead = flags[1] ? -gap : gap;
+
+    // beats after the trigger, kept or dropped as STATUS says
+    case (flags)
+      2'b01: begin
+        int missing;
+        drop_after = NEVER;
+        traffic(2);
+        tclk_cycles(300);
+        traffic_stop();
+        drain(20.0);
+        missing = 0;
+        for (int l = 0; l < LANES; l++) begin
+          missing += decoder.lanes[l].expected.size();
+          decoder.lanes[l].expected.delete();
+        end
+        if (missing > 0)
+          error($sformatf("offset %0d: STATUS reads CAPTURING and not TRIGGERED, yet %0d beats accepted after the trigger never decode",
+                          offset, missing));
+      end
+      2'b10: begin
+        int previous;
+        previous = dropped_beats;
+        traffic(2);
+        tclk_cycles(100);
+        traffic_stop();
+        if (dropped_beats == previous)
+          error($sformatf("offset %0d: no beat offered while TRIGGERED", offset));
+        rearm();
+      end
+      default: error($sformatf("offset %0d: STATUS reads CAPTURING %0d and TRIGGERED %0d after the trigger", offset,
+                               flags[0], flags[1]));
+    endcase
+  endtask
+
   task automatic run_trigger();
     int latency;
     int previous;
-    watchdog_us = 200.0;
+    int lead;
+    int aim;
+    int tries;
+    int capturing;
+    logic [1:0] flags;
+    int hits [$];
+    watchdog_us = 400.0;
     start();
 
     // light traffic, partial frames
@@ -876,6 +971,35 @@ module chalet_dbc_tb;
     final_checks();
     if (decoder.trigger_frames != 2)
       error($sformatf("%0d trigger frames, expected 2", decoder.trigger_frames));
+
+    // REARM swept across the trigger edge
+    apb_write(CONTROL, CAPTURE_ENABLE | LINK_ENABLE | TRIGGER_ENABLE);
+    apply();
+    trigger_effective = 1;
+    for (int offset = 0; offset < 48; offset++) begin
+      rearm_trial(offset, flags, lead);
+      if (flags == 2'b01)
+        capturing++;
+      if (flags == 2'b01 && lead == 0)
+        hits.push_back(offset);
+      aim = offset + lead;
+    end
+
+    // The crossing delay of the REARM moves by a cycle with the phase of aclk
+    // against tclk, so the sweep can step over the trigger mark. Each retry
+    // takes the offset at which the trial before it would have hit.
+    for (tries = 0; tries < 16 && hits.size() == 0; tries++) begin
+      rearm_trial(aim, flags, lead);
+      if (flags == 2'b01 && lead == 0)
+        hits.push_back(aim);
+      aim += lead;
+    end
+    $display("REARM against the trigger: CAPTURING after %0d of the 48 offsets, %0d retries, REARM in the cycle of the trigger mark at offsets %s",
+             capturing, tries, decimals(hits));
+    if (hits.size() == 0)
+      error("no trial brings the REARM to tclk in the cycle of the trigger mark");
+    drain();
+    final_checks();
   endtask
 
   // LANES
