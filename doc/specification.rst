@@ -120,7 +120,7 @@ A lane opens a new segment:
 - at re-arm and at COMMAND.RESTART,
 - every RESTART_INTERVAL frames, counted from the segment's first frame (0 disables this). The segment is closed after the first beat whose code reaches bit (N - 1) x 104 of the segment, so that every such segment has exactly N frames, the last one ended as a flushed frame. RESTART_INTERVAL is read when a segment opens.
 
-An event that opens a segment (flush, restart, re-arm, capture enable, trigger) takes effect before the beat accepted at the same edge. ``atbN_syncreq`` is high for one tclk cycle when the lane opens a segment, so the source can emit its own synchronization packet into the new segment. While capture is off, ``atbN_syncreq`` pulses are free. A segment that is opened without a flush first ends the previous segment's last frame as a flushed frame.
+An event that opens a segment (flush, restart, re-arm, capture enable, trigger) takes effect before the beat accepted at the same edge. ``atbN_syncreq`` is high for one tclk cycle when the lane opens a segment, so the source can emit its own synchronization packet into the new segment. Events in one cycle open one segment, and opens in consecutive cycles keep ``atbN_syncreq`` high for two cycles. While capture is off, ``atbN_syncreq`` pulses are free. A segment that is opened without a flush first ends the previous segment's last frame as a flushed frame.
 
 Frames
 ~~~~~~
