@@ -186,6 +186,17 @@ Routing layers
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7, with M1 holding the cell pins and rails. M8 and M9 carry supply only, as straps 1.6 um wide at a 21.6 um pitch. The block may use every track of M2 to M7 across its area, so no parent signal may cross it on those layers.
 
+Changes from release 1.2
+------------------------
+
+Release 1.3's views come from run 34, a clean build of the mended RTL with the new tree stage.
+
+- Trace path. A REARM or a capture start that reaches tclk in the cycle after the trigger edge now wins at the ATB ports as it does in STATUS, so beats are kept from then on (specification, "Trace path rules settled in the design").
+- Outline and pins. The die, the LEF and both pin tables are unchanged from release 1.2.
+- Clock tree. The latest tclk arrival at a register or SRAM pin fell by 22 ps at SS (260.1 ps against 282.0 in the slow timing model), and the block's own tclk skew is within the specification's 80 ps again.
+- Port timing. The budgets are unchanged. The largest arc changes at SS are the clock-to-output of ``dap_valid`` (-91 ps, 477 ps) and ``atb0_syncreq`` (-79 ps), and the setup of ``apb_paddr[3]`` (+66 ps).
+- Scan. The chain split stays 15 tclk, 8 pclk and 1 aclk, longest 402 flops, and the chains' order follows the new tree's leaves, so the chain description must be taken from this hand-off.
+
 Changes from release 1.1
 ------------------------
 

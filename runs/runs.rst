@@ -521,6 +521,24 @@ Each row is one run of the flow on the full design. Timing is from the flow's ow
      - 0
      - 0
      - 68%
+   * - 33
+     - a32d759 at 577e200, release 1.3 clean build, twelve threads; last inner tree level grouped and fed from the nearest driver
+     - stopped in detailed route (tree skew 66.6 ps at SS, global route tclk -49.5 ps)
+     - not read
+     - -49.5 / -130.3 (global route)
+     - +17.4
+     - 0
+     - n/a
+     - n/a
+   * - 34
+     - a32d759 at 7a4c684, release 1.3 clean build in one pass, twelve threads; feeds capped, SRAM clock buffers fed from the nearest driver
+     - sign-off on 7af45d4: OPEN on die area alone (29 passed); own clock report passes (tclk skew 69.2 ps at SS)
+     - 69,336
+     - +11.2 / 0 (func, SS; capture +6.5)
+     - +11.0 (FF, every mode)
+     - 0
+     - 0
+     - 68%
 
 Records:
 
@@ -542,7 +560,8 @@ Records:
 - Crossing bounds between clocks: run 23, the crossings of func and capture bounded between clocks and held to the register lists, and the trial of the shift and capture timing models.
 - Release 1.1: runs 24 and 25 to the clock tree for the tclk skew of runs 19 and 21, run 26 with the Gen 2 framing to placement, run 27 stopped after placement, run 28, the clean build of release 1.1 stopped in the ECO, run 29, the clean build of release 1.1 in one pass to sign-off, run 30, the far leaf sinks from the tree to sign-off, restarted at the ECO, and run 31, the clean build of release 1.1 in one pass to sign-off and the release run.
 - Release 1.2: run 32, the trial of 96a2601 to global route and the clean build of release 1.2 with its two ECO restarts and sign-off runs.
+- Release 1.3: run 33, the clean build of the first tree rule, stopped in detailed route, and run 34, the clean build of release 1.3 in one pass to sign-off.
 
 Run 5 is the CI flow on the RTL that the later commits keep. It decided nothing new: it took 21 minutes from a clean clone for the whole of ``make check``, and the link receiver change moved tclk at placement from +36.2 to +32.8 ps.
 
-The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 32's final database (release 1.2), with the standard cells coloured by unit. Both are drawn by ``scripts/layout_picture.py``.
+The layout picture ``placed.png`` is run 4 after placement repair, and ``routed.png`` is run 34's final database (release 1.3), with the standard cells coloured by unit. Both are drawn by ``scripts/layout_picture.py``.
