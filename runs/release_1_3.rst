@@ -84,7 +84,7 @@ placed cells                           69,336                69,185
 IR drop VDD / VSS                      2.15% / 1.65%         2.15% / 1.65%
 power on the workload (mW)             80.79                 80.92
 signal wire (um)                       423,813               421,751
-coverage, lines and branches           98.21%, 97.07%       98.21%, 97.07%
+coverage, lines and branches           98.21%, 97.07%        98.21%, 97.07%
 mutants                                29/30, 19/20          29/30, 19/20
 ====================================== ===================== =====================
 
