@@ -96,5 +96,6 @@ Not run
 -------
 
 - The release run, since the die is open and the release run allows nothing open.
+- Sign-off with the pending row's new text. The row was rewritten after the sign-off run on 7af45d4, which read release 1.2's text for the same item and the same figure.
 - ``make model``.
 - The REARM trials with beats offered between the REARM write and the STATUS read.

@@ -12,7 +12,7 @@ Release 1.0 (commit 964d4dd, clean build run 21) is the last signed-off release,
 
 Release 1.3 mends the two points that release 1.2 failed. An ATB port now lets a REARM or a capture start that reaches tclk in the cycle after the trigger edge win over the trigger, as STATUS already did, so software no longer sees capture running while every port drops its beats (a32d759). The bench's `trigger` run has a case for it that fails on the RTL of 99cdb0b. The tree stage now groups the loads of each buffer of the last inner tclk and pclk level to at most 60 um of span, feeds each buffer of that level and each SRAM clock buffer from the nearest driver above it, and places the buffers that it adds on the path from their drivers (577e200, 7a4c684). The run record "Release 1.3" has both mends, the trials that chose the tree rule, and run 33, which was stopped.
 
-Its build, run 34, is a fresh clone of 7a4c684 with an empty build folder and the locked limits beside it, built in one pass at twelve flow threads in 1 hour 17 minutes. Sign-off on 7af45d4, which adds that build's views, gave `SIGNOFF OPEN chalet_dbc (not signed off): 29 passed; open: goals`. Every check passed but the die area goal, which stays in `signoff/pending`: the die is 25,036.0 um2 against 24,600, as on release 1.2. The own clock report on the final database meets every target, with tclk skew 69.2 ps at SS against 80 (run 32: 85.5 ps). Setup is +6.5 ps at SS, hold +11.0 ps at FF, and the port register skew 24.9 ps against 44.4, with no ECO step for it. The release run was not run, since the die is open and it allows nothing open.
+Its build, run 34, is a fresh clone of 7a4c684 with an empty build folder and the locked limits beside it, built in one pass at twelve flow threads in 1 hour 17 minutes. Sign-off on 7af45d4, which adds that build's views, gave `SIGNOFF OPEN chalet_dbc (not signed off): 29 passed; open: goals`. Every check passed but the die area goal, which stays in `signoff/pending`: the die is 25,036.0 um2 against 24,600, as on release 1.2. The pending row's text was brought up to run 34 after that run, which read release 1.2's text for the same item and figure. The own clock report on the final database meets every target, with tclk skew 69.2 ps at SS against 80 (run 32: 85.5 ps). Setup is +6.5 ps at SS, hold +11.0 ps at FF, and the port register skew 24.9 ps against 44.4, with no ECO step for it. The release run was not run, since the die is open and it allows nothing open.
 
 The block would still not train with a host that follows the standard's Gen 2 link training: the Polling substates, the scrambler and the ordered set layouts follow the specification's own subset (design review R36 to R38, serious, open). No release is ready for tapeout until they are closed.
 
